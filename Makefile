@@ -170,11 +170,13 @@ CLOCK_ROOT_BUFFER := BUFx12_$(PRIMARY)
 # Hold slack kept beyond sign-off's, since flat timing at the top reads the
 # tile's hold paths 4 to 6 ps worse than the tile alone
 HOLD_MARGIN_PS := 6
-# Repair on global routes keeps margins, since the first routed tile read
-# 39 ps worse in setup and 2 ps worse in hold once extracted. Detailed
-# routing starts only with setup nearly met at global route.
-ROUTE_SETUP_MARGIN_PS := 40
+# Repair on global routes keeps margins, since extraction reads the routed
+# tile worse: with 40 ps of setup margin the worst path went from +40.4 ps to
+# -16.6 ps, and slews grew past the 10% margin on 18 pins. Detailed routing
+# starts only with setup nearly met at global route.
+ROUTE_SETUP_MARGIN_PS := 70
 ROUTE_HOLD_MARGIN_PS := 10
+ROUTE_DRV_MARGIN_PCT := 30
 ROUTE_MIN_SLACK_PS := -50
 # The placement's adjustment. Heavier ones on M2 and M3 (0.65 and 0.5) saved
 # no routing time and cost 20 ps of setup at global route.
@@ -204,7 +206,8 @@ BANK_CTS_ARGS :=
 BANK_LATE_ENV := $(BANK_ENV) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES) \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CTS_ARGS="$(BANK_CTS_ARGS)" \
   HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
-  ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
+  ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
+  ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
   ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" GDS_FILES="$(GDS_FILES)" \
   MACRO_LEFS= MACRO_GDS= FLOW_HOME=$(FLOW_HOME)
@@ -212,7 +215,7 @@ BANK_LATE_ENV := $(BANK_ENV) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" R
 BANK_LATE_SETTINGS := $(BANK_ENV) $(OPENROAD_SETTINGS) $(FAST_LIBS)
 BANK_CTS_SETTINGS := $(BANK_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(BANK_CTS_ARGS) $(HOLD_MARGIN_PS)
 BANK_ROUTE_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
-  $(ROUTE_MIN_SLACK_PS) $(BANK_ROUTE_ADJUSTMENTS)
+  $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(BANK_ROUTE_ADJUSTMENTS)
 BANK_ECO_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN_PS) \
   $(BANK_ROUTE_ADJUSTMENTS)
 BANK_FINAL_SETTINGS := $(BANK_LATE_SETTINGS) $(FILL_CELLS) $(PHYSICAL_CELLS) $(GDS_FILES)

@@ -125,7 +125,22 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   global_route -end_incremental
   global_connect
 
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231), on a
+  # net that the round did not touch, and its partial wires then stay behind
+  # with violations that a second run does not clear. Every signal wire is
+  # removed instead, and the router runs again from the global routes.
+  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    utl::warn FLW 134 "A pin lost its access point: every signal net is routed again."
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
   set drc_count 0
   if {[file exists $reports/eco_drc.rpt]} {
     set file [open $reports/eco_drc.rpt]

@@ -48,9 +48,9 @@ estimate_parasitics -global_routing
 
 # Repair on global routes
 # Cells that move are routed again incrementally. Detailed routes and
-# extraction have read worse than the global routes, so the repair keeps a
-# margin on both checks.
-repair_design -slew_margin 10 -cap_margin 10
+# extraction have read worse than the global routes, so the repair keeps
+# margins on slew, capacitance, setup and hold.
+repair_design -slew_margin $::env(ROUTE_DRV_MARGIN_PCT) -cap_margin $::env(ROUTE_DRV_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
