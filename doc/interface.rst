@@ -299,7 +299,9 @@ The port follows the AMBA APB protocol with wait states. A transfer starts
 with a setup cycle (``apb_psel`` high, ``apb_penable`` low) followed by access
 cycles (both high), and completes in the access cycle where ``apb_pready`` is
 high. ``apb_pready`` is high for exactly that one cycle. ``apb_prdata`` and
-``apb_pslverr`` are valid in that cycle. Address bits 1 and 0 are ignored.
+``apb_pslverr`` are valid in that cycle. ``apb_pslverr`` is also low while the
+APB logic is in reset and stays low until the first transfer after
+``presetn`` rises completes. Address bits 1 and 0 are ignored.
 
 Writes complete with ``apb_pslverr`` high and have no effect. Reads cross to
 the core clock and back, which takes a few cycles of each clock. A read

@@ -663,7 +663,8 @@ line. The nine runs together must stay under 40 s.
        after the reset ends
    * - ``test=apb_reset``
      - ``presetn`` alone in mid-traffic and during a transfer, with a transfer
-       in the first cycle after it ends
+       in the first cycle after it ends. Every second reset follows a read of
+       an unmapped address, so that the reset must clear ``apb_pslverr``
    * - ``test=apb``
      - every register of the map, writes, unmapped addresses, ``CONFIG`` and
        index ``ENTRIES`` - 1 of every bank

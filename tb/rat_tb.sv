@@ -420,6 +420,7 @@ module rat_tb;
   bit apb_last_level = 1'b1;
   int apb_edge = 0;
   int apb_reset_edge = -100;
+  bit apb_since_reset = 1;
   int apb_access_edges = 0;
   bit apb_queue_write[$];
   logic [11:0] apb_queue_addr[$];
@@ -468,6 +469,7 @@ module rat_tb;
     bit found = 0;
     real latest = $realtime + PCLK_PERIOD_NS / 2.0 - PCLK_PERIOD_NS + 0.001;
     apb_last_err = err;
+    apb_since_reset = 0;
     if (apb_cur_write) begin
       if (!err)
         fail($sformatf("APB write to %h completed without apb_pslverr", apb_cur_addr));
@@ -506,7 +508,7 @@ module rat_tb;
   task automatic apb_step();
     int q = apb_edge + 1;
     bit ready = apb_pready;
-    bit err = apb_pslverr;
+    logic err = apb_pslverr;
     logic [31:0] data = apb_prdata;
     bit grace = q <= apb_reset_edge + 3;
     real offset = 1.0 + 0.5 * real'(rng.below(5));
@@ -521,6 +523,7 @@ module rat_tb;
     if (!apb_rst_level) begin
       if (apb_last_level)
         apb_reset_edge = q;
+      apb_since_reset = 1;
       grace = q <= apb_reset_edge + 3;
       if (apb_phase == APB_SETUP || apb_phase == APB_ACCESS) begin
         apb_abandoned++;
@@ -562,6 +565,11 @@ module rat_tb;
         apb_drive(0, 0, 0, '0, '0);
       end
     end
+
+    // pslverr from the APB reset to the first completion after it
+    if (apb_since_reset && !ready && !grace && err !== 1'b0)
+      fail($sformatf("apb_pslverr %b with no transfer completed since the APB reset", err));
+
     apb_last_level = apb_rst_level;
     apb_edge = q;
   endtask
@@ -883,6 +891,9 @@ module rat_tb;
     for (int k = 0; k < 10; k++) begin
       logic [11:0] addr = random_addr();
       int abandoned = apb_abandoned;
+      // An unmapped read leaves apb_pslverr high, so the reset has to clear it
+      if (k % 2 == 0)
+        apb_read(12'hFFC);
       if (k >= 2) begin
         apb_post(0, addr, '0);
         @(apb_setup_event);
