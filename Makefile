@@ -16,6 +16,10 @@ BUILD := build
 YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
+# The top has a thread count of its own, since the count is part of every
+# stage's settings and a run of the top must not rebuild the tile.
+TOP_THREADS ?= $(NUM_THREADS)
+TOP_OPENROAD_RUN = NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 
 # Kit
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -58,6 +62,7 @@ export NUM_THREADS PLATFORM_DIR FLOW_DIR TECH_LEF CELL_LEFS LIBS DONT_USE SUPPLY
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD_SETTINGS := $(NUM_THREADS) $(TECH_LEF) $(CELL_LEFS) $(LIBS) $(DONT_USE) $(SUPPLY_V) $(PORT_BUFFER)
+TOP_OPENROAD_SETTINGS := $(TOP_THREADS) $(TECH_LEF) $(CELL_LEFS) $(LIBS) $(DONT_USE) $(SUPPLY_V) $(PORT_BUFFER)
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null | head -1) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 
 # A stage's stamp holds a hash of its files and settings and is rewritten
@@ -202,10 +207,15 @@ BANK_ECO_FAST_SPEF ?= $(BANK_OUT)/6_route.spef
 BANK_SIGNOFF_OUT := $(BUILD)/so/bank-full
 
 BANK_CTS_ARGS :=
+# The tile's tree keeps its gated and free-running branches level, since
+# the tree builder's own balance clocked the command flops 100 ps after the
+# hit flops (R07).
+BANK_TRIM_DELAY_BUFFERS := 1
+CTS_SETUP_MARGIN_PS := 40
 
 BANK_LATE_ENV := $(BANK_ENV) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(RCX_RULES) \
   CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CTS_ARGS="$(BANK_CTS_ARGS)" \
-  HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
+  TRIM_DELAY_BUFFERS=$(BANK_TRIM_DELAY_BUFFERS) CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
   ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
   ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
   ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
@@ -213,7 +223,8 @@ BANK_LATE_ENV := $(BANK_ENV) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" R
   MACRO_LEFS= MACRO_GDS= FLOW_HOME=$(FLOW_HOME)
 # Each stage's stamp holds the settings that the stage reads.
 BANK_LATE_SETTINGS := $(BANK_ENV) $(OPENROAD_SETTINGS) $(FAST_LIBS)
-BANK_CTS_SETTINGS := $(BANK_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(BANK_CTS_ARGS) $(HOLD_MARGIN_PS)
+BANK_CTS_SETTINGS := $(BANK_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(BANK_CTS_ARGS) $(BANK_TRIM_DELAY_BUFFERS) \
+  $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
 BANK_ROUTE_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(BANK_ROUTE_ADJUSTMENTS)
 BANK_ECO_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN_PS) \
@@ -278,6 +289,9 @@ bank-signoff: $(BANK_OUT)/final.gds
 	  | tee $(BANK_OUT)/logs/signoff.log; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(BANK_OUT)/reports/runtime.txt
 
+# The views besides the LEF come from the same sessions.
+$(addprefix $(BANK_OUT)/views/$(BANK),_SS.lib _FF.lib _TT.lib .gds .v): $(BANK_OUT)/views/$(BANK).lef ;
+
 # Top level
 
 TOP := rat_top
@@ -286,8 +300,15 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 TOP_CELL_ESTIMATE := 10000
 TOP_SDC := constraints/$(TOP).sdc
 TOP_BLOCKS := $(BANK)
-TOP_BLOCK_LEFS := $(BANK_OUT)/views/$(BANK).lef
-TOP_BLOCK_LIBS := $(BANK_OUT)/views/$(BANK)_SS.lib
+# The tile's views that the top reads. A trial of the top can name the early
+# views of the placed tile (BANK_VIEWS=$(BANK_OUT)/views_early); every stage
+# of the top then reruns once the final views are named again.
+BANK_VIEWS ?= $(BANK_OUT)/views
+TOP_BLOCK_LEFS := $(BANK_VIEWS)/$(BANK).lef
+TOP_BLOCK_LIBS := $(BANK_VIEWS)/$(BANK)_SS.lib
+TOP_BLOCK_FAST_LIBS := $(BANK_VIEWS)/$(BANK)_FF.lib
+TOP_BLOCK_TYPICAL_LIBS := $(BANK_VIEWS)/$(BANK)_TT.lib
+TOP_BLOCK_GDS := $(BANK_VIEWS)/$(BANK).gds
 
 # Floorplan sizes in um. The spine grows beyond its planned width only if the
 # top's cells need more at the tile's utilization.
@@ -344,28 +365,107 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth
 	  $(YOSYS) -c $(FLOW_DIR)/synth.tcl,1_synth)
 
 $(TOP_OUT)/stamps/floorplan: FORCE $(TOP_OUT)/1_synth.v $(TOP_SDC) $(LIBS) $(TOP_VIEWS)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/floorplan_top.tcl $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(OPENROAD_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/floorplan_top.tcl $(TOP_OUT)/1_synth.v $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(TOP_OPENROAD_SETTINGS))
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/stamps/floorplan
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/floorplan_top.tcl,2_floorplan)
+	$(call run,$(TOP_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/floorplan_top.tcl,2_floorplan)
 
 $(TOP_OUT)/stamps/pdn: FORCE $(TOP_OUT)/2_floorplan.odb
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/pdn_top.tcl $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(OPENROAD_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/pdn_top.tcl $(TOP_OUT)/2_floorplan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(TOP_OPENROAD_SETTINGS))
 
 $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/stamps/pdn
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/pdn_top.tcl,3_pdn)
+	$(call run,$(TOP_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/pdn_top.tcl,3_pdn)
 
 $(TOP_OUT)/stamps/global_place: FORCE $(TOP_OUT)/3_pdn.odb
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/global_place.tcl $(TOP_OUT)/3_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(OPENROAD_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/global_place.tcl $(TOP_OUT)/3_pdn.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(TOP_OPENROAD_SETTINGS))
 
 $(TOP_OUT)/4_1_global_place.odb: $(TOP_OUT)/stamps/global_place
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/global_place.tcl,4_1_global_place)
+	$(call run,$(TOP_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/global_place.tcl,4_1_global_place)
 
 $(TOP_OUT)/stamps/place: FORCE $(TOP_OUT)/4_1_global_place.odb
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/place.tcl $(TOP_OUT)/4_1_global_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(OPENROAD_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/place.tcl $(TOP_OUT)/4_1_global_place.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_ENV) $(TOP_OPENROAD_SETTINGS))
 
 $(TOP_OUT)/4_place.odb: $(TOP_OUT)/stamps/place
-	$(call run,$(TOP_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl,4_place)
+	$(call run,$(TOP_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/place.tcl,4_place)
+
+# Top level: clock tree to layout, views and sign-off
+
+# The tree builder reads the tile's clock insertion from its timing model
+# and clocks the tiles that much earlier than the top's own registers.
+TOP_CTS_ARGS := -insertion_delay
+TOP_ROUTE_ADJUSTMENTS := M2-M7 0.25
+TOP_SIGNOFF_OUT := $(BUILD)/so/top-full
+
+TOP_LATE_ENV := $(TOP_ENV) SLOW_LIBS="$(SLOW_LIBS) $(TOP_BLOCK_LIBS)" FAST_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" \
+  RCX_RULES=$(RCX_RULES) CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) \
+  CTS_ARGS="$(TOP_CTS_ARGS)" TRIM_DELAY_BUFFERS=0 CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
+  ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
+  ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
+  ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+  FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" GDS_FILES="$(GDS_FILES)" \
+  MACRO_LEFS="$(TOP_BLOCK_LEFS)" MACRO_GDS="$(TOP_BLOCK_GDS)" FLOW_HOME=$(FLOW_HOME)
+TOP_LATE_SETTINGS := $(TOP_ENV) $(TOP_OPENROAD_SETTINGS) $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)
+TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(TOP_CTS_ARGS) $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+TOP_ROUTE_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
+  $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(TOP_ROUTE_ADJUSTMENTS)
+TOP_ECO_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN_PS) \
+  $(TOP_ROUTE_ADJUSTMENTS)
+TOP_FINAL_SETTINGS := $(TOP_LATE_SETTINGS) $(FILL_CELLS) $(PHYSICAL_CELLS) $(GDS_FILES)
+TOP_VIEWS_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(TYPICAL_LIBS) $(TOP_BLOCK_TYPICAL_LIBS)
+
+.PHONY: top-cts top-route top-eco top-final top-views top-signoff
+top-cts: $(TOP_OUT)/5_cts.odb
+top-route: $(TOP_OUT)/6_route.odb
+top-eco: $(TOP_OUT)/7_eco.odb
+top-final: $(TOP_OUT)/final.gds
+top-views: $(TOP_OUT)/views/$(TOP).lef
+
+$(TOP_OUT)/stamps/cts: FORCE $(TOP_OUT)/4_place.odb $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/cts.tcl $(TOP_OUT)/4_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_CTS_SETTINGS))
+
+$(TOP_OUT)/5_cts.odb: $(TOP_OUT)/stamps/cts
+	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/cts.tcl,5_cts)
+
+$(TOP_OUT)/stamps/route: FORCE $(TOP_OUT)/5_cts.odb
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/route.tcl $(TOP_OUT)/5_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ROUTE_SETTINGS))
+
+$(TOP_OUT)/6_route.odb: $(TOP_OUT)/stamps/route
+	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/route.tcl,6_route)
+
+$(TOP_OUT)/6_route.spef: $(TOP_OUT)/6_route.odb ;
+
+$(TOP_OUT)/stamps/eco: FORCE $(TOP_OUT)/6_route.odb $(TOP_OUT)/6_route.spef
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/eco.tcl $(TOP_OUT)/6_route.odb \
+	  $(TOP_OUT)/6_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ECO_SETTINGS))
+
+$(TOP_OUT)/7_eco.odb: $(TOP_OUT)/stamps/eco
+	$(call run,$(TOP_LATE_ENV) ECO_SLOW_SPEF=$(TOP_OUT)/6_route.spef ECO_FAST_SPEF=$(TOP_OUT)/6_route.spef \
+	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/eco.tcl,7_eco)
+
+$(TOP_OUT)/stamps/final: FORCE $(TOP_OUT)/7_eco.odb $(TOP_BLOCK_GDS)
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/finish.tcl $(TOP_OUT)/7_eco.odb $(GDS_FILES) $(TOP_BLOCK_LEFS) $(TOP_BLOCK_GDS),$(TOP_FINAL_SETTINGS))
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/stamps/final
+	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/finish.tcl,final)
+
+$(TOP_OUT)/stamps/views: FORCE $(TOP_OUT)/final.gds $(TYPICAL_LIBS) $(TOP_BLOCK_TYPICAL_LIBS)
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/views.tcl $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_TYPICAL_LIBS),$(TOP_VIEWS_SETTINGS))
+
+$(TOP_OUT)/views/$(TOP).lef: $(TOP_OUT)/stamps/views
+	$(call run,$(TOP_LATE_ENV) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" VIEW_ALL=0 \
+	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/views.tcl,views_FF)
+	$(call run,$(TOP_LATE_ENV) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_LIBS) $(TOP_BLOCK_TYPICAL_LIBS)" VIEW_ALL=0 \
+	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/views.tcl,views_TT)
+	$(call run,$(TOP_LATE_ENV) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS) $(TOP_BLOCK_LIBS)" VIEW_ALL=1 VIEW_MODES="func shift" \
+	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/views.tcl,views_SS)
+
+# The top's sign-off reads the tile's final views and its sign-off run.
+top-signoff: $(TOP_OUT)/final.gds
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_THREADS) -D bank_views=$(BANK_VIEWS) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(TOP_OUT)/logs/signoff.log; \
+	echo "signoff $$(( $$(date +%s) - start )) s" >> $(TOP_OUT)/reports/runtime.txt
 
 # ---------------------------------------------------------------- checks
 
@@ -406,6 +506,8 @@ ci-early: ci-bank ci-top-synth $(BANK_EARLY_VIEWS)/$(BANK).lef
 	$(SIGNOFF) run signoff/$(BANK).toml --early $(BANK_OUT)/4_1_global_place.odb --out $(CI_OUT)/$(BANK)-early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_OUT)/1_synth.v -D bank_views=$(BANK_EARLY_VIEWS) \
 	  --out $(CI_OUT)/$(TOP)-early
+
+$(addprefix $(BANK_EARLY_VIEWS)/$(BANK),_SS.lib _FF.lib _TT.lib): $(BANK_EARLY_VIEWS)/$(BANK).lef ;
 
 $(BANK_EARLY_VIEWS)/$(BANK).lef: $(BANK_OUT)/4_1_global_place.odb $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(@D)

@@ -31,6 +31,80 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# Delay buffers on free-running branches
+# The tree builder delays the free-running registers to match its estimate
+# of the gated branches, and that estimate ran about 100 ps long on the tile:
+# the command flops were clocked at 408 ps and the gated hit flops at 307 ps.
+# A delay buffer is removed while the registers behind it arrive later than
+# all others, on average, by more than half its delay.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] != "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {$::env(TRIM_DELAY_BUFFERS)} {
+  set block [ord::get_db_block]
+  set all_sinks {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend all_sinks "[$inst getName]/CLK"
+    }
+  }
+  set removed 0
+  while {1} {
+    set candidate ""
+    set worst_excess 0.0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      set behind [clock_sinks [[$inst findITerm Y] getNet]]
+      set others [lmap pin $all_sinks {expr {$pin in $behind ? [continue] : $pin}}]
+      if {[llength $behind] == 0 || [llength $others] == 0} {
+        continue
+      }
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set excess [expr {[mean_arrival $behind] - [mean_arrival $others] - $delay / 2}]
+      if {$excess > $worst_excess} {
+        set worst_excess $excess
+        set candidate $name
+      }
+    }
+    if {$candidate == ""} {
+      break
+    }
+    utl::info FLW 160 [format "Delay buffer %s removed, %.1f ps beyond balance." $candidate $worst_excess]
+    remove_buffers $candidate
+    incr removed
+    estimate_parasitics -placement
+  }
+  utl::info FLW 161 "$removed delay buffers removed from the tree."
+}
+
 # Port budgets
 # The SDC counts the port delays from the registers' mean clock arrival
 # once the tree is built, so it is read again before any repair.
@@ -46,7 +120,9 @@ set skew [utl::teeStringEnd]
 
 # Repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# Setup is repaired with a margin here, where it is cheaper than on the
+# global routes, because extraction reads the routed tile worse.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Legal placement

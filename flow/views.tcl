@@ -90,6 +90,10 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set bands [lsort -real -index 0 $bands]
+if {[llength $bands] == 0} {
+  utl::info FLW 141 "Abstract: no reserved M6 bands on this level."
+  exit
+}
 
 set file [open $views/$design.lef]
 set abstract [read $file]
