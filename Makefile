@@ -391,8 +391,9 @@ $(TOP_OUT)/4_place.odb: $(TOP_OUT)/stamps/place
 # Top level: clock tree to layout, views and sign-off
 
 # The tree builder reads the tile's clock insertion from its timing model
-# and clocks the tiles that much earlier than the top's own registers.
-TOP_CTS_ARGS := -insertion_delay
+# (its clock tree path) and clocks the tiles that much earlier than the
+# top's own registers, with no flag.
+TOP_CTS_ARGS :=
 TOP_ROUTE_ADJUSTMENTS := M2-M7 0.25
 TOP_SIGNOFF_OUT := $(BUILD)/so/top-full
 
@@ -462,6 +463,7 @@ $(TOP_OUT)/views/$(TOP).lef: $(TOP_OUT)/stamps/views
 # The top's sign-off reads the tile's final views and its sign-off run.
 top-signoff: $(TOP_OUT)/final.gds
 	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	python3 scripts/bump_sources.py $(TOP_OUT)/bumps.txt signoff/$(TOP).bumps.toml --check
 	@start=$$(date +%s); \
 	$(SIGNOFF) run signoff/$(TOP).toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_THREADS) -D bank_views=$(BANK_VIEWS) $(SIGNOFF_ARGS) 2>&1 \
 	  | tee $(TOP_OUT)/logs/signoff.log; \
@@ -518,16 +520,35 @@ $(BANK_EARLY_VIEWS)/$(BANK).lef: $(BANK_OUT)/4_1_global_place.odb $(FAST_LIBS) $
 	$(BANK_LATE_ENV) VIEW_SOURCE=$< VIEW_DIR=$(@D) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_ALL=1 \
 	  VIEW_MODES="func shift" $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(@D)/views_SS.log
 
-# Everything from a clean checkout: both levels, the sign-off of each, and
-# the project's own checks. The top stops at placement for now, so the
-# checks that need its routed layout (flat timing) fail until it is routed.
-.PHONY: signoff own-checks
-signoff: bank-signoff top-place own-checks
+# Views of the tile after its tree, for a trial of the top before the tile
+# is routed (BANK_VIEWS=$(BANK_TREE_VIEWS))
+BANK_TREE_VIEWS := $(BANK_OUT)/views_tree
 
-own-checks: bank-final top-place
+$(addprefix $(BANK_TREE_VIEWS)/$(BANK),_SS.lib _FF.lib _TT.lib): $(BANK_TREE_VIEWS)/$(BANK).lef ;
+
+$(BANK_TREE_VIEWS)/$(BANK).lef: $(BANK_OUT)/5_cts.odb $(FAST_LIBS) $(TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	$(BANK_LATE_ENV) VIEW_SOURCE=$< VIEW_TREE=1 VIEW_DIR=$(@D) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" VIEW_ALL=0 \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(@D)/views_FF.log
+	$(BANK_LATE_ENV) VIEW_SOURCE=$< VIEW_TREE=1 VIEW_DIR=$(@D) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_LIBS)" VIEW_ALL=0 \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(@D)/views_TT.log
+	$(BANK_LATE_ENV) VIEW_SOURCE=$< VIEW_TREE=1 VIEW_DIR=$(@D) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_ALL=1 \
+	  VIEW_MODES="func shift" $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(@D)/views_SS.log
+
+# Everything from a clean checkout: both levels to GDS and views, the
+# sign-off of each, and the project's own checks. The tile's sign-off runs
+# first, since the top's check of the levels reads its verdict.
+.PHONY: signoff own-checks
+signoff: bank-signoff bank-views
+	$(MAKE) top-signoff top-views
+	$(MAKE) own-checks
+
+own-checks: bank-final top-final
 	python3 scripts/reset_x.py
 	python3 scripts/scan_shift.py $(BANK)
 	python3 scripts/scan_shift.py $(TOP)
 	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb
-	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/4_place.odb
-	python3 scripts/flat_timing.py
+	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb
+	python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)
+	python3 scripts/ir_maps.py $(BANK_SIGNOFF_OUT) --level $(BANK)
+	python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP)

@@ -112,6 +112,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
+# In the flow's mode scan enable and test mode also reach the pclk flops,
+# where the crossing bound above would time them from the mean clock arrival
+# at one core period. They switch only at the 10 ns shift period, as above,
+# so they get that period here.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
+}
+
 # Asynchronous resets
 # Both resets enter two-flop synchronizers, so only a bound is kept.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -387,6 +387,25 @@ against it. Registers on port paths lie within 30 ps of the mean clock arrival.
 ``pclk`` reaches only the APB flip-flops. There is no divided or generated
 clock.
 
+Inside the tile the tree builder makes one tree for the 76 clock gates and
+another for the 69 free-running flip-flops, and delays the second to match
+its estimate of the gated branches. That estimate ran long on the tile (run
+R07): the command flip-flops were clocked at 408.7 ps and the hit flip-flops
+behind the output gate at 307.8 ps. After the tree is built we therefore
+remove delay buffers one at a time while the flip-flops behind one arrive, on
+average, more than half a buffer's delay later than all the others. On the
+first tree of run R08 this removed six buffers and brought the free-running
+flip-flops to 366 ps against 358 ps for the hit flip-flops (late arrivals at
+SS on placement parasitics).
+
+The top's tree builder reads the tile's clock insertion from the
+``max_clock_tree_path`` of its timing model and clocks the tiles that much
+earlier than the top's own flip-flops. The model must therefore come from a
+tile with its tree built: the timing model of a placed tile, whose clock is
+still ideal, gave an insertion of 1,030 ps at SS, and the top's tree then put
+267 delay buffers in front of its own flip-flops. After the tile's tree the
+model gives 242 to 303 ps at SS and 133 to 169 ps at FF.
+
 Both levels have full scan, with one scan enable for each level. Each tile has
 two chains, which the top passes through its own ports. The top adds three
 chains on ``clk`` and one on ``pclk``, 20 chains in all, and no chain mixes the
@@ -498,6 +517,13 @@ A first estimate of the power-virus power at TT is 10 mW per tile and 15 mW for
 the top, 8 x 10 + 15 = 95 mW in all, or 95 mW / 0.0627 mm2 = 1.5 W/mm2. At 0.7
 V that is 136 mA, about 11 mA for each of the roughly 12 VDD bumps. Compare
 arrays and clock buffers dominate, so the straps are densest over the tiles.
+
+Sign-off feeds each rail at its bumps. We take a pad 20 um across and feed
+the bump's M9 strap at 11 points, 2 um apart, along the pad, because M9 is
+thin and a single point for each bump would overstate the drop. The points
+are generated from the bump list of the grid stage (``make top-pdn``) by
+``scripts/bump_sources.py``, which ``make top-signoff`` runs again to check
+that the committed list still matches the floorplan.
 
 The reserved M6 bands are limited to 8 um because cells under a band are fed
 through M5 alone. An estimate for a single 23 um band gave about 4.1 mV in the

@@ -49,10 +49,17 @@ set file [open $views/model.sdc w]
 puts $file [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {}]
 close $file
 
-set ::clock_tree_built $routed
+# A placed database has no clock tree yet, so its clock stays ideal. A
+# trial of the top can take views of the tile after its tree, on placement
+# parasitics, whose clock insertion is close to the routed tile's.
+set propagated [expr {$routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE))}]
+if {$propagated && !$routed} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+set ::clock_tree_built $propagated
 read_sdc $views/model.sdc
-# A placed database has no clock tree yet, so its clock stays ideal.
-if {$routed} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -1,4 +1,5 @@
-include = "signoff/rat_top.limits.toml"
+# The bumps' feed points are generated from the grid stage's bump list.
+include = ["signoff/rat_top.limits.toml", "signoff/rat_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
