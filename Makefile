@@ -187,6 +187,12 @@ ROUTE_MIN_SLACK_PS := -50
 # no routing time and cost 20 ps of setup at global route.
 BANK_ROUTE_ADJUSTMENTS := M2-M6 0.25
 ECO_ROUNDS := 2
+# The tile's ECO round for 0.9 ps of hold at FF (R08) put in 20 buffers, and
+# its detailed route then stayed at 418 markers (M1 and M2 spacing) over
+# three passes. The tile's routed database goes on unchanged until that is
+# understood; its hold still meets sign-off, without the 6 ps kept for flat
+# timing.
+BANK_ECO_ROUNDS := 0
 ECO_SETUP_MARGIN_PS := 5
 # The filler placer matches each gap's implant, so every flavour has fillers.
 FILL_CELLS := $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
@@ -218,7 +224,7 @@ BANK_LATE_ENV := $(BANK_ENV) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" R
   TRIM_DELAY_BUFFERS=$(BANK_TRIM_DELAY_BUFFERS) CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
   ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
   ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
-  ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
+  ROUTE_ADJUSTMENTS="$(BANK_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(BANK_ECO_ROUNDS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" GDS_FILES="$(GDS_FILES)" \
   MACRO_LEFS= MACRO_GDS= FLOW_HOME=$(FLOW_HOME)
 # Each stage's stamp holds the settings that the stage reads.
@@ -227,7 +233,7 @@ BANK_CTS_SETTINGS := $(BANK_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER)
   $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
 BANK_ROUTE_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(BANK_ROUTE_ADJUSTMENTS)
-BANK_ECO_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN_PS) \
+BANK_ECO_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(BANK_ECO_ROUNDS) $(ECO_SETUP_MARGIN_PS) \
   $(BANK_ROUTE_ADJUSTMENTS)
 BANK_FINAL_SETTINGS := $(BANK_LATE_SETTINGS) $(FILL_CELLS) $(PHYSICAL_CELLS) $(GDS_FILES)
 BANK_VIEWS_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(TYPICAL_LIBS)
@@ -547,8 +553,8 @@ own-checks: bank-final top-final
 	python3 scripts/reset_x.py
 	python3 scripts/scan_shift.py $(BANK)
 	python3 scripts/scan_shift.py $(TOP)
-	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb
-	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb
+	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb --signoff $(BANK_SIGNOFF_OUT)
+	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb --signoff $(TOP_SIGNOFF_OUT)
 	python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)
 	python3 scripts/ir_maps.py $(BANK_SIGNOFF_OUT) --level $(BANK)
 	python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP)

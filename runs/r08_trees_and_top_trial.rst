@@ -53,6 +53,65 @@ R06. The worst path runs from ``lk_tag_q[110]`` through the compare to
 ``hit_index[110]``. Hold at FF is short of the 6 ps kept for flat timing,
 which the ECO stage repairs.
 
+The ECO stage then found hold 0.9 ps at FF, short of the 6 ps margin, and
+its round put in 20 hold buffers on 20 nets. Its detailed route did not
+converge::
+
+   [INFO DRT-0199]   Number of violations = 438.
+   [INFO DRT-0199]   Number of violations = 419.
+   [INFO DRT-0199]   Number of violations = 418.
+   Metal Spacing      140    278        (M1, M2)
+
+M1 carries no router wires here, so these markers lie between via
+enclosures and cell shapes, far more of them than the 20 changed nets
+explain. The run was stopped after three passes, and the tile now goes
+through the ECO stage with no round (``BANK_ECO_ROUNDS = 0``), so finishing
+takes the routed database unchanged. The cause is not found yet.
+
+Sign-off of the tile
+--------------------
+
+``make bank-signoff`` on that layout (``build/so/bank-full``) passed every
+check of the tile, and failed only on six rows of ``signoff/pending`` under
+which nothing failed any more, which were then removed::
+
+   PASS  slack        30 of 31 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row rat_bank:ir: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R06 (split ports)
+     - R08
+   * - setup at SS (ps)
+     - -37.7
+     - +11.0
+   * - hold at FF (ps)
+     - +3.7
+     - +3.2
+   * - slew misses
+     - 7
+     - 0
+   * - skew at the port registers (ps)
+     - not read
+     - 38.3
+   * - power under the power virus (mW, TT)
+     - not run
+     - 15.28
+   * - static IR drop, worst rail
+     - not run
+     - 4.07 mV (0.58%, limit 0.6%)
+   * - placed cells
+     - 25,919
+     - 26,174
+
+The power is half again the plan's 10 mW, and the drop uses 97% of the
+tile's share. Both rest on activity from a run without cell delays, which
+leaves glitch power out (sign-off's own note).
+
 Top on the tile's tree views
 ----------------------------
 

@@ -1,5 +1,6 @@
 """Holds a level's final database to the floorplan, flavour and size targets that sign-off does not judge."""
 import argparse
+import json
 import sys
 import tomllib
 from fnmatch import fnmatch
@@ -23,8 +24,10 @@ EDGES = {
     "east": ("scan_*", "test_mode"),
 }
 
-# Skew at the port registers is not measured here, since sign-off's clock
-# check holds the registers on port paths to the mean arrival.
+# Registers on port paths must lie within 30 ps of the mean clock arrival.
+# Sign-off's clock check holds them to a wider bound on this kit, so its
+# figure for the level's run is held to the specification's here.
+PORT_SKEW_LIMIT_NS = 0.030
 
 
 class Report:
@@ -43,6 +46,7 @@ def arguments():
     parser.add_argument("--level", required=True, choices=sorted(CELL_ESTIMATES))
     parser.add_argument("--odb", help="default: build/LEVEL/final.odb; any other is a development run")
     parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml, whose cells setting is the ceiling")
+    parser.add_argument("--signoff", help="the level's sign-off folder, whose report.json gives the port skew")
     return parser.parse_args()
 
 
@@ -223,6 +227,18 @@ def check_top_pins(report, block):
     report.item("pin_interface", not unassigned, f"{len(unassigned)} pins of no interface{examples(unassigned)}")
 
 
+def check_port_skew(report, folder):
+    path = folder / "report.json"
+    try:
+        figures = json.loads(path.read_text())["figures"]
+        skew = float(figures["port_skew_ns"])
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        report.item("port_skew", False, f"no port_skew_ns in {path}: {error!r}")
+        return
+    report.item("port_skew", skew <= PORT_SKEW_LIMIT_NS,
+                f"{skew * 1000:.1f} ps from the mean arrival, at most {PORT_SKEW_LIMIT_NS * 1000:.0f} ps ({path})")
+
+
 def ceiling(options):
     path = Path(options.limits or ROOT / "signoff" / f"{options.level}.limits.toml")
     with open(path, "rb") as limits:
@@ -266,6 +282,10 @@ def main():
         check_top_pins(report, block)
     check_slvt(report, cells)
     check_cell_count(report, cells, options.level, cells_limit)
+    if options.signoff:
+        check_port_skew(report, Path(options.signoff))
+    elif final:
+        report.item("port_skew", False, "no sign-off run named (--signoff), so the skew is not read")
 
     verdict = "TARGETS FAIL" if report.failures else "TARGETS PASS"
     print(f"{verdict} {options.level}: {report.failures} failed" + ("" if final else f", on {path.name}"))
