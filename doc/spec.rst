@@ -723,3 +723,11 @@ bands, chains and routing layers). Further scripts report the SLVT share, the
 skew at port registers and each level's cell count against 26,000 and 10,000.
 Each of these scripts will be run once on a deliberately bad input to show
 that it fails.
+
+The RTL is frozen from the release that first took both levels to GDS
+(runs R08 and R09). After that, the RTL and the scripts that build the
+frozen design stay as they are, so that ``make`` still rebuilds its
+database. A later change is made as an ECO: a script that works on that
+database, with any change to the RTL or the tests kept as a patch in
+``eco/`` that ``make`` applies to a copy, and a sign-off configuration of
+its own with the same limits and a ``[frozen]`` table.

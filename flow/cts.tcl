@@ -105,6 +105,16 @@ if {$::env(TRIM_DELAY_BUFFERS)} {
   utl::info FLW 161 "$removed delay buffers removed from the tree."
 }
 
+# Long clock wires
+# At the top the register tree's leaf buffers can sit 80 um from their
+# flops, which gave up to 110 ps of clock slew at TT against 60 ps. Where a
+# limit is set, longer clock wires are cut with buffers.
+if {[info exists ::env(CLOCK_MAX_WIRE_UM)] && $::env(CLOCK_MAX_WIRE_UM) > 0} {
+  repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Port budgets
 # The SDC counts the port delays from the registers' mean clock arrival
 # once the tree is built, so it is read again before any repair.

@@ -99,3 +99,30 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 after 6 iterations (router)
      - not read
+   * - R08 (r08_trees_and_top_trial.rst)
+     - ``rat_bank``
+     - GDS, views and SIGNOFF PASS
+     - +11.0
+     - 0
+     - +3.2
+     - 0
+     - 0 (router); stock-block rules only in the deck
+     - 3,429
+   * - R08 (r08_trees_and_top_trial.rst)
+     - ``rat_top``
+     - detailed routing and ECO, views of the tile's tree
+     - +54.9
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - not read
+   * - R09 (r09_top_first_signoff.rst)
+     - ``rat_top``
+     - GDS, views and first sign-off, views of the R08 tile
+     - +56.6
+     - 0
+     - +6.1
+     - 0
+     - 0 (router)
+     - 1,033 before the tree; 8,488 cells routed

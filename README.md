@@ -8,34 +8,43 @@ The table is built from eight copies of one hardened bank tile of 64 entries
 (`rat_bank`) in two columns of four, beside a central spine that holds the
 top's own logic (`rat_top`).
 
-<img src="runs/rat_top_place.png" width="160" alt="Placed top level: eight bank tiles beside the central spine">
+<img src="runs/rat_top_final.png" width="160" alt="Routed top level: eight bank tiles beside the central spine">
 
-**Status: not signed off.** Both levels are placed at full size from the
-committed scripts. The tile has been routed once, to zero DRC markers, and
-gone through a full sign-off run (R06): equivalence, LVS, DRC, routing,
-crossings and the constraint checks pass there, while setup misses by
-37.7 ps and seven pins miss the slew limit. That layout kept split ports
-from synthesis, so the tile is being routed again on the corrected netlist.
-The top's clock tree and routing are not started. Every open item is listed
-with its figure in `signoff/pending`.
+**Status: not signed off.** Both levels are built at full size from the
+committed scripts, through routing, ECO, fill, GDS and hand-off views. The
+bank tile signs off: `make bank-signoff` gives SIGNOFF PASS (R08). The top
+is routed with zero router markers and meets setup and hold at every
+corner, but its sign-off run misses the static IR drop (4.8% and 5.0%
+against its 1.8% share) and, on the R09 layout, the clock slew limit on 8
+pins (R09). The project's own targets miss the tile's 52% utilization and
+30 ps at the tile's port registers. Every open item is listed with its
+figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile -37.7 ps setup after routing; top +65.9 ps at placement (ideal clocks) | R06, R05 |
-| hold | 8 ps uncertainty, at FF too | tile +3.7 ps at FF after routing | R06 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +56.6 ps (routed, extracted) | R08, R09 |
+| hold | 8 ps uncertainty, at FF too | tile +3.2 ps, top +6.1 ps at FF | R08, R09 |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
-| tile size | about 26,000 cells | 24,665 synthesized, 25,919 routed | R01, R06 |
-| top's own logic | about 10,000 cells | 4,712 synthesized, 7,899 placed | R05 |
-| tile utilization | 52% | 48.0% routed (cells over core, taps and fill out) | R06 |
-| channels | at most 10 um | 5.2 um tile to spine, 5.1 um between rows | R03 |
-| SLVT share | at most 35% per level | 0.3% tile (routed), 0.0% top (placed) | R06, R05 |
+| tile size | about 26,000 cells | 24,665 synthesized, 26,174 routed | R01, R08 |
+| top's own logic | about 10,000 cells | 4,712 synthesized, 8,488 routed | R05, R09 |
+| tile utilization | 52% | 48.3% routed (logic cells over core) | R08 |
+| channels | at most 10 um | 5.2 um tile to spine, 5.1 um between rows | R09 |
+| SLVT share | at most 35% per level | 2.4% tile, 0.9% top (routed) | R08, R09 |
+| port registers | within 30 ps of the mean clock arrival | tile 38.3 ps | R08 |
 | M6 for top-level buses | one third of the tile's tracks | 450 of 1,333 tracks (34%) in six 4.8 um bands | R02 |
-| static IR drop | 3% per rail at 1.25 times the virus power | not measured; flow estimate for the tile 0.25% at 10 mW | R05 |
+| power under the power virus | none | tile 15.28 mW at TT | R08 |
+| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.58% (share 0.6%), top 4.8% VDD and 5.0% VSS at the tiles' nodes (share 1.8%), at the virus power | R08, R09 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (top's draw) | `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% lines, 96.6% branches | `signoff --only coverage` |
+| coverage | 90% lines and branches | 100% lines, 96.7% branches | `signoff --only coverage` |
+
+Per-rail IR maps of the tile at 1.25 times the virus power are in `runs/`
+(`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`). The RTL is frozen: from
+this release on, a change to `rtl/` goes through the ECO route of the
+specification (Specification of the register alias table, section
+Verification plan).
 
 Run records are in `runs/` (`runs/README.rst` has the table of runs).
 
@@ -51,10 +60,13 @@ the floorplan and scan target check, and `signoff run --early` on both
 levels. It takes about 20 minutes on 8 threads.
 
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
-views and runs the sign-off at both levels with the project's own checks. It
-takes hours. Stages of each level can be run alone (`make bank-place`,
-`make top-place`, and so on); a stage reruns only when the content of its
-inputs changes. `NUM_THREADS` (default 4) pins every tool's thread count.
+views (`build/rat_bank/views`, `build/rat_top/views`), runs the sign-off of
+the tile and then of the top, and runs the project's own checks and the IR
+maps. It takes hours. Stages of each level can be run alone (`make
+bank-route`, `make top-final`, and so on); a stage reruns only when the
+content of its inputs changes. `NUM_THREADS` (default 4) pins the thread
+count of the tile's stages and `TOP_THREADS` (default `NUM_THREADS`) that of
+the top's; the runs in `runs/` used 10 and 5.
 
 Tools that the project needs, all used where they are installed: `signoff`
 (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys
