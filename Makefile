@@ -554,8 +554,8 @@ signoff: bank-signoff bank-views
 
 own-checks: bank-final top-final
 	python3 scripts/reset_x.py
-	python3 scripts/scan_shift.py $(BANK)
-	python3 scripts/scan_shift.py $(TOP)
+	python3 scripts/scan_shift.py $(BANK) --odb $(BANK_OUT)/final.odb
+	python3 scripts/scan_shift.py $(TOP) --odb $(TOP_OUT)/final.odb --tile-odb $(BANK_OUT)/final.odb
 	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb --signoff $(BANK_SIGNOFF_OUT)
 	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb --signoff $(TOP_SIGNOFF_OUT)
 	python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)
