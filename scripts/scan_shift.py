@@ -15,7 +15,7 @@ CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 TILE = "rat_bank"
 TILE_INSTANCE = "u_bank_{}"
 LEVELS = ("rat_bank", "rat_top")
-DATABASES = ("6_final.odb", "4_place.odb")
+DATABASES = ("final.odb", "4_place.odb")
 HALF_PERIOD_NS = 5
 SEED = 1
 ZERO = "1'b0"
@@ -27,7 +27,6 @@ FLAVOUR = re.compile(r"(_ASAP7_75t_)(SL|L)\b")
 TOKEN = re.compile(r"\\\S+|//[^\n]*|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SCAN_PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 FLOP_OUTPUT = re.compile(r"\.QN\(\s*([^()]*?)\s*\)")
-BUS_CONNECTION = re.compile(r"\.(\w+)\(\{([^{}]*)\}\)")
 
 
 class Failure(Exception):
@@ -38,6 +37,7 @@ class Netlist:
     def __init__(self, name):
         self.name = name
         self.ports = {}
+        self.declared = {}
         self.instances = {}
         self.aliases = {}
 
@@ -141,8 +141,9 @@ def read_netlist(path):
 def read_statement(module, words):
     head = words[0]
     if head in ("input", "output", "inout"):
-        for name in declared_names(words[1:]):
-            module.ports[name] = head
+        for name, bits in declared_ports(words[1:]):
+            module.declared[name] = (head, bits)
+            module.ports.update({f"{name}[{bit}]": head for bit in bits} if bits else {name: head})
     elif head in ("wire", "reg", "supply0", "supply1"):
         return
     elif head == "assign":
@@ -155,19 +156,15 @@ def read_statement(module, words):
         module.instances[name] = (head, connections(words, index, name))
 
 
-def declared_names(words):
+# Bits of a bus are kept in declared order, left index first.
+def declared_ports(words):
     bits = None
     if words and words[0] == "[":
-        high, low = int(words[1]), int(words[3])
-        bits = range(min(high, low), max(high, low) + 1)
+        left, right = int(words[1]), int(words[3])
+        step = 1 if right >= left else -1
+        bits = list(range(left, right + step, step))
         words = words[5:]
-    names = []
-    for word in words:
-        if word == ",":
-            continue
-        name = word[1:] if word.startswith("\\") else word
-        names.extend([f"{name}[{bit}]" for bit in bits] if bits else [name])
-    return names
+    return [(word[1:] if word.startswith("\\") else word, bits) for word in words if word != ","]
 
 
 def connections(words, index, instance):
@@ -197,8 +194,6 @@ def connections(words, index, instance):
     return pins
 
 
-# A bus pin of a hardened block is joined in a concatenation, most
-# significant bit first.
 def bus_connection(pins, pin, words, index, instance):
     nets = []
     while words[index] != "}":
@@ -209,9 +204,30 @@ def bus_connection(pins, pin, words, index, instance):
         nets.append(net)
     if words[index + 1] != ")":
         raise Failure(f"unparsed connection {pin} of {instance}")
-    for bit, net in enumerate(reversed(nets)):
-        pins[f"{pin}[{bit}]"] = net
+    pins[pin] = nets
     return index + 2
+
+
+# A bus pin of the tile is joined in a concatenation whose first net goes to
+# the left index of the tile's port. Any other concatenation is an error.
+def bound(netlist, tile):
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in list(pins.items()):
+            bits = tile.declared.get(pin, (None, None))[1] if tile is not None and master == TILE else None
+            if bits is None:
+                if isinstance(nets, list):
+                    raise Failure(f"{name} joins a bus to pin {pin} of {master}, which has no such bus")
+                continue
+            if nets is None:
+                nets = [None] * len(bits)
+            elif not isinstance(nets, list):
+                nets = [nets]
+            if len(nets) != len(bits):
+                raise Failure(f"{name} joins {len(nets)} nets to {pin}, "
+                              f"which has {len(bits)} bits in the {TILE} netlist")
+            del pins[pin]
+            pins.update({f"{pin}[{bit}]": net for bit, net in zip(bits, nets)})
+    return netlist
 
 
 # Cell models
@@ -245,17 +261,9 @@ def cell_outputs(files):
 # neighbour's new value in the same edge. The copy gives every flop output
 # 10 ps, which is longer than any clock path of zero-delay cells.
 def simulation_copy(source, target):
-    text = BUS_CONNECTION.sub(split_bus, FLAVOUR.sub(r"\1R", source.read_text()))
+    text = FLAVOUR.sub(r"\1R", source.read_text())
     modules = [delayed_outputs(module) for module in text.split("endmodule")[:-1]]
     target.write_text("`timescale 1ns/1ps\n" + "endmodule".join(modules) + "endmodule\n")
-
-
-# The tile's own netlist has a port for every bit, so the top's
-# concatenations are connected bit by bit.
-def split_bus(match):
-    nets = [net.strip() for net in match.group(2).split(",")]
-    return ",\n    ".join(f".\\{match.group(1)}[{len(nets) - 1 - index}] ({net} )"
-                           for index, net in enumerate(nets))
 
 
 def delayed_outputs(module):
@@ -274,11 +282,11 @@ def delayed_outputs(module):
     return module[:header_end] + "\n" + wires + body + delays
 
 
-def level_module(path, name):
+def level_module(path, name, tile=None):
     module = read_netlist(path).get(name)
     if module is None:
         raise Failure(f"no module {name} in {path}")
-    return mapped(module)
+    return mapped(bound(module, tile))
 
 
 def check_masters(netlists, outputs):
@@ -422,12 +430,19 @@ def bench_text(netlist, chains, cycles):
     ties = {"clk": "clock", "pclk": "clock", "scan_en": "1'b1", "test_mode": "1'b1",
             "rst_n": "1'b1", "presetn": "1'b1"}
     connections = []
-    for port, direction in sorted(netlist.ports.items()):
+    for port, (direction, bits) in sorted(netlist.declared.items()):
         scan = SCAN_PORT.match(port)
-        if scan:
+        if bits and port in ("scan_in", "scan_out"):
+            if sorted(bits) != list(range(width)):
+                raise Failure(f"{port} of {netlist.name} has bits {bits[0]} to {bits[-1]}, "
+                              f"the level has {width} chains")
+            joined = ", ".join(f"{port}[{bit}]" for bit in bits)
+            connections.append(f"    .\\{port} ({{{joined}}})")
+        elif scan:
             connections.append(f"    .\\{port} (scan_{scan.group(1)}[{scan.group(2)}])")
         elif direction == "input":
-            connections.append(f"    .\\{port} ({ties.get(port, ZERO)})")
+            value = ties.get(port, ZERO)
+            connections.append(f"    .\\{port} ({f'{{{len(bits)}{{{value}}}}}' if bits else value})")
     lines.append(",\n".join(connections))
     lines += [
         "  );",
@@ -531,9 +546,8 @@ def main():
     # Netlists
     write_netlist(database, work / f"{level}.v", work / f"netlist_{level}.log")
     simulation_copy(work / f"{level}.v", work / f"{level}_sim.v")
-    netlist = level_module(work / f"{level}.v", level)
     sources = [work / f"{level}_sim.v"]
-    checked = [netlist]
+    tile = None
     tile_chains = None
     tile_listed = {}
     tile_flops = set()
@@ -548,10 +562,11 @@ def main():
         tile_outputs = {port for port, direction in tile.ports.items() if direction == "output"}
         outputs = {**outputs, TILE: tile_outputs}
         sources.append(work / f"{TILE}_sim.v")
-        checked.append(tile)
         tile_flops = flops_of(tile)
+    netlist = level_module(work / f"{level}.v", level, tile)
+    if tile is not None:
         check_tile_pins(netlist, tile)
-    check_masters(checked, outputs)
+    check_masters([netlist] + ([tile] if tile is not None else []), outputs)
 
     # Chains from the netlist
     chains = trace_level(netlist, outputs, tile_chains)
