@@ -125,4 +125,13 @@ corner. Area is the standard-cell area of the level's own cells.
      - +6.1
      - 0
      - 0 (router)
-     - 1,033 before the tree; 8,488 cells routed
+     - 1,084
+   * - R10 (r10_top_clock_wires.rst)
+     - ``rat_top``
+     - GDS, views and sign-off; IR drop open
+     - +51.5
+     - 0
+     - +6.1
+     - 0
+     - 0 (router); stock-block rules only in the deck
+     - 1,088

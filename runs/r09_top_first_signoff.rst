@@ -75,4 +75,7 @@ Both figures point at the path from the M7 straps into the tiles' M6
 straps and at the M7 straps over the spine; wider and denser M7 with more
 cuts onto the tiles' M6 straps is the next step, judged at the grid stage.
 
-The DRC deck's result for this layout is in R10.
+The DRC deck found no marker outside the 19 rules that stock blocks also
+break (152 of the die's 756 windows, 1,111 s), and the check of the levels
+passed on the tile's own sign-off run. The power under the power virus is
+130.86 mW at TT, 122.27 mW of it in the eight tiles.

@@ -13,35 +13,37 @@ top's own logic (`rat_top`).
 **Status: not signed off.** Both levels are built at full size from the
 committed scripts, through routing, ECO, fill, GDS and hand-off views. The
 bank tile signs off: `make bank-signoff` gives SIGNOFF PASS (R08). The top
-is routed with zero router markers and meets setup and hold at every
-corner, but its sign-off run misses the static IR drop (4.8% and 5.0%
-against its 1.8% share) and, on the R09 layout, the clock slew limit on 8
-pins (R09). The project's own targets miss the tile's 52% utilization and
-30 ps at the tile's port registers. Every open item is listed with its
-figure in `signoff/pending`.
+passes 25 of its sign-off checks, with setup and hold met at every corner,
+and misses the static IR drop: 4.8% on VDD and 5.0% on VSS at the tiles'
+nodes, against its 1.8% share (R10). The project's own checks miss the
+tile's 52% utilization, 30 ps at the port registers of both levels, and
+hold at the top's input ports in flat timing. Every open item is listed
+with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +56.6 ps (routed, extracted) | R08, R09 |
-| hold | 8 ps uncertainty, at FF too | tile +3.2 ps, top +6.1 ps at FF | R08, R09 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +51.5 ps (sign-off, extracted); flat +11.0 ps | R08, R10, R09 (flat) |
+| hold | 8 ps uncertainty, at FF too | tile +3.2 ps, top +6.1 ps at FF; flat -45.9 ps at the top's input ports | R08, R10, R09 (flat) |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
 | tile size | about 26,000 cells | 24,665 synthesized, 26,174 routed | R01, R08 |
-| top's own logic | about 10,000 cells | 4,712 synthesized, 8,488 routed | R05, R09 |
+| top's own logic | about 10,000 cells | 4,712 synthesized, 8,508 placed | R05, R10 |
 | tile utilization | 52% | 48.3% routed (logic cells over core) | R08 |
 | channels | at most 10 um | 5.2 um tile to spine, 5.1 um between rows | R09 |
-| SLVT share | at most 35% per level | 2.4% tile, 0.9% top (routed) | R08, R09 |
-| port registers | within 30 ps of the mean clock arrival | tile 38.3 ps | R08 |
+| SLVT share | at most 35% per level | 2.4% tile, 1.1% top (routed) | R08, R10 |
+| port registers | within 30 ps of the mean clock arrival | tile 38.3 ps, top 49.0 ps | R08, R10 |
 | M6 for top-level buses | one third of the tile's tracks | 450 of 1,333 tracks (34%) in six 4.8 um bands | R02 |
-| power under the power virus | none | tile 15.28 mW at TT | R08 |
-| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.58% (share 0.6%), top 4.8% VDD and 5.0% VSS at the tiles' nodes (share 1.8%), at the virus power | R08, R09 |
+| power under the power virus | none | tile 15.28 mW, whole block 130.95 mW at TT | R08, R10 |
+| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.58% (share 0.6%), top 4.8% VDD and 5.0% VSS at the tiles' nodes (share 1.8%), at the virus power | R08, R10 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (top's draw) | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 96.7% branches | `signoff --only coverage` |
 
-Per-rail IR maps of the tile at 1.25 times the virus power are in `runs/`
-(`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`). The RTL is frozen: from
+Per-rail IR maps at 1.25 times the virus power are in `runs/`
+(`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
+`rat_top_VSS_ir.png`); the top's maps show its own cells, and each tile as
+the single node at which the check feeds it. The RTL is frozen: from
 this release on, a change to `rtl/` goes through the ECO route of the
 specification (Specification of the register alias table, section
 Verification plan).
