@@ -416,6 +416,13 @@ TOP_CTS_ARGS :=
 # the top at 110 ps of clock slew at TT).
 TOP_CLOCK_MAX_WIRE_UM := 60
 TOP_ROUTE_ADJUSTMENTS := M2-M7 0.25
+# Port registers further than this from the mean clock arrival at SS are
+# moved to other leaf nets of their branch in the ECO's first round
+# (flow/port_skew.tcl). In R13, 28 of 466 lay beyond the specification's
+# 30 ps, and one scan output register 60.4 ps early.
+TOP_PORT_SKEW_ENV := PORT_SKEW_PS=27 PORT_SKEW_CLOCK=clk PORT_SKEW_CORNER=slow PORT_SKEW_REACH_UM=40 \
+  PORT_SKEW_GAIN_PS=5 PORT_SKEW_LEAF_REGISTERS=40 PORT_SKEW_NET_MOVES=4 \
+  PORT_SKEW_SKIP="clk pclk rst_n presetn scan_en test_mode apb_*"
 TOP_SIGNOFF_OUT := $(BUILD)/so/top-full
 
 TOP_LATE_ENV := $(TOP_ENV) SLOW_LIBS="$(SLOW_LIBS) $(TOP_BLOCK_LIBS)" FAST_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" \
@@ -431,7 +438,7 @@ TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $
 TOP_ROUTE_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(TOP_ROUTE_ADJUSTMENTS)
 TOP_ECO_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) \
-  $(TOP_ROUTE_ADJUSTMENTS)
+  $(TOP_ROUTE_ADJUSTMENTS) $(TOP_PORT_SKEW_ENV)
 TOP_FINAL_SETTINGS := $(TOP_LATE_SETTINGS) $(FILL_CELLS) $(PHYSICAL_CELLS) $(GDS_FILES)
 TOP_VIEWS_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(TYPICAL_LIBS) $(TOP_BLOCK_TYPICAL_LIBS)
 
@@ -457,11 +464,11 @@ $(TOP_OUT)/6_route.odb: $(TOP_OUT)/stamps/route
 $(TOP_OUT)/6_route.spef: $(TOP_OUT)/6_route.odb ;
 
 $(TOP_OUT)/stamps/eco: FORCE $(TOP_OUT)/6_route.odb $(TOP_OUT)/6_route.spef
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/eco.tcl $(TOP_OUT)/6_route.odb \
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_skew.tcl $(TOP_OUT)/6_route.odb \
 	  $(TOP_OUT)/6_route.spef $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ECO_SETTINGS))
 
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/stamps/eco
-	$(call run,$(TOP_LATE_ENV) ECO_SLOW_SPEF=$(TOP_OUT)/6_route.spef ECO_FAST_SPEF=$(TOP_OUT)/6_route.spef \
+	$(call run,$(TOP_LATE_ENV) $(TOP_PORT_SKEW_ENV) ECO_SLOW_SPEF=$(TOP_OUT)/6_route.spef ECO_FAST_SPEF=$(TOP_OUT)/6_route.spef \
 	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/eco.tcl,7_eco)
 
 $(TOP_OUT)/stamps/final: FORCE $(TOP_OUT)/7_eco.odb $(TOP_BLOCK_GDS)

@@ -406,6 +406,21 @@ still ideal, gave an insertion of 1,030 ps at SS, and the top's tree then put
 267 delay buffers in front of its own flip-flops. After the tile's tree the
 model gives 242 to 303 ps at SS and 133 to 169 ps at FF.
 
+At the top the tree stage cuts clock wires longer than 60 um with buffers
+after the tree is built, and some leaf nets of a gated branch then arrive
+about 40 ps later than others of the same branch. In R13, 28 of the 466
+registers on the top's port paths lay more than 30 ps from the mean clock
+arrival at SS, among them the scan output register
+``u_result_pipe.merged_lookup[113]`` at -60.4 ps. The ECO stage therefore
+measures each port register's clock latency on the routed database's
+extraction, at SS and as sign-off's constraints helper defines it, and moves a
+register further than 27 ps from the mean onto another leaf net of the same
+branch (the same clock gate, through buffers only) within 40 um, whose
+registers arrive closest to the mean. A net takes at most four such
+registers. The round's routing and extraction follow, and the stage reports
+the port registers before and after (``eco_port_registers*.txt``). The move
+never crosses a clock gate, so no register changes its enable.
+
 Both levels have full scan, with one scan enable for each level. Each tile has
 two chains, which the top passes through its own ports. The top adds three
 chains on ``clk`` and one on ``pclk``, 20 chains in all, and no chain mixes the

@@ -150,6 +150,21 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 utl::info FLW 136 "$swapped drivers of pins over the slew or capacitance limit swapped to a faster flavour."
 
+# Port registers
+# Where a limit is set, port registers further than it from the mean clock
+# arrival are moved to other leaf nets of their branch in the first round
+# (flow/port_skew.tcl).
+set port_moves {}
+set port_limit 0
+if {[info exists ::env(PORT_SKEW_PS)] && $::env(PORT_SKEW_PS) > 0} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  set port_limit $::env(PORT_SKEW_PS)
+  lassign [port_skew_measure $block $port_limit $reports/eco_port_registers_before.txt] worst worst_name over
+  set port_moves [port_skew_plan $block $port_limit]
+  utl::info FLW 174 [format "Port registers before the ECO: %d further than %.1f ps, the worst %s at %+.1f ps; %d moves planned." \
+    $over $port_limit $worst_name $worst [llength $port_moves]]
+}
+
 # Rounds
 # Markers that stay after a few of the router's passes stay for all of them
 # (R08, R11), so each detailed route of a round is cut short and the nets
@@ -158,6 +173,9 @@ set iterations $::env(ECO_ROUTE_ITERATIONS)
 set rounds 0
 set drc_count 0
 set misses [remaining_misses $hold_margin]
+if {[llength $port_moves] > 0} {
+  lappend misses "[llength $port_moves] port registers to move"
+}
 while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   utl::info FLW 131 "ECO round $rounds for [join $misses {, }]."
@@ -165,6 +183,10 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   set footprints [dict create]
   foreach inst [$block getInsts] {
     dict set footprints [$inst getName] [regsub {_[^_]+$} [[$inst getMaster] getName] {}]
+  }
+
+  if {$rounds == 1 && [llength $port_moves] > 0} {
+    port_skew_apply $block $port_moves
   }
 
   remove_fillers
@@ -264,6 +286,12 @@ if {$rounds == 0} {
     utl::warn FLW 133 "No ECO round is allowed, the database is saved with [join $misses {, }]."
   }
   write_db $::env(OUT)/7_eco.odb
+}
+
+if {$port_limit > 0} {
+  lassign [port_skew_measure $block $port_limit $reports/eco_port_registers.txt] worst worst_name over
+  utl::info FLW 175 [format "Port registers after the ECO: %d further than %.1f ps, the worst %s at %+.1f ps." \
+    $over $port_limit $worst_name $worst]
 }
 
 # Timing reports

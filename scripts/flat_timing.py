@@ -222,6 +222,8 @@ def results(log):
                 found[fields[1]] = None
             elif fields[1] in ("setup", "hold") and len(fields) == 5:
                 found[fields[1]] = (float(fields[2]), fields[3], fields[4])
+            elif fields[1] == "clock" and len(fields) == 5:
+                found["clock"] = tuple(float(field) for field in fields[2:])
             elif fields[1] in ("tiles", "open_pins", "unannotated") and len(fields) == 3:
                 found[fields[1]] = int(fields[2])
             else:
@@ -239,6 +241,8 @@ def judge(mode, corner, code, seconds, log):
         errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")]
         problems.append(f"sta exit {code}: {errors[-1] if errors else 'see the log'}")
     else:
+        if "clock" not in found:
+            problems.append("no mean clock arrival reported")
         if found.get("tiles") != TILE_COUNT:
             problems.append(f"{found.get('tiles')} tiles linked, expected {TILE_COUNT}")
         if found["black_boxes"]:
@@ -265,6 +269,9 @@ def judge(mode, corner, code, seconds, log):
         passed = slack >= 0 and not problems
         print(f"{'pass' if passed else 'FAIL'}  {header} {check:5} {slack:8.1f} ps, bar 0  {start} -> {end}")
         failures += not passed
+    if "clock" in found:
+        print(f"      {header} mean clock arrival {found['clock'][0]:.1f} ps over every register, "
+              f"{found['clock'][1]:.1f} ps over the top's own, {found['clock'][2]:.1f} ps over the tiles'")
     print(f"      {header} {seconds:.0f} s, log {log}")
     return failures
 

@@ -91,6 +91,35 @@ foreach line [split $text "\n"] {
 }
 puts "flat unannotated $missing"
 
+# Mean clock arrival
+# The SDC's reference is the mean over every register of clk, the tiles'
+# included. The mean over the top's own registers, which the top's sign-off
+# takes, and over the tiles' are printed beside it, in ps.
+lassign [::clock_arrival::measure clk] name pins means
+if {[dict size $means] != 1} {
+  error "flat timing: no single mean clock arrival of clk ([dict size $means] corners)"
+}
+set corner [lindex [dict keys $means] 0]
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set top_latencies {}
+set tile_latencies {}
+dict for {pin corners} $pins {
+  set latency [expr {[dict get $corners $corner] * 1e12}]
+  if {[lindex [split [sta::get_full_name $pin] /] 0] in $tile_names} {
+    lappend tile_latencies $latency
+  } else {
+    lappend top_latencies $latency
+  }
+}
+if {[llength $top_latencies] == 0 || [llength $tile_latencies] == 0} {
+  error "flat timing: no register of clk in the top or in the tiles"
+}
+proc flat_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+puts [format "flat clock %.2f %.2f %.2f" [expr {[dict get $means $corner] * 1e12}] \
+  [flat_mean $top_latencies] [flat_mean $tile_latencies]]
+
 # Worst paths
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
