@@ -299,7 +299,7 @@ bank-signoff: $(BANK_OUT)/final.gds
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(BANK_OUT)/reports/runtime.txt
 
 # The views besides the LEF come from the same sessions.
-$(addprefix $(BANK_OUT)/views/$(BANK),_SS.lib _FF.lib _TT.lib .gds .v): $(BANK_OUT)/views/$(BANK).lef ;
+$(addprefix $(BANK_OUT)/views/$(BANK),_SS.lib _FF.lib _TT.lib _SS.clock .gds .v): $(BANK_OUT)/views/$(BANK).lef ;
 
 # Top level
 
@@ -318,6 +318,9 @@ TOP_BLOCK_LIBS := $(BANK_VIEWS)/$(BANK)_SS.lib
 TOP_BLOCK_FAST_LIBS := $(BANK_VIEWS)/$(BANK)_FF.lib
 TOP_BLOCK_TYPICAL_LIBS := $(BANK_VIEWS)/$(BANK)_TT.lib
 TOP_BLOCK_GDS := $(BANK_VIEWS)/$(BANK).gds
+# The tile's mean clock arrival at SS, which the top's tree stage balances
+# against its own registers' (flow/block_clock.tcl)
+TOP_BLOCK_CLOCK := $(BANK_VIEWS)/$(BANK)_SS.clock
 
 # Floorplan sizes in um. The spine grows beyond its planned width only if the
 # top's cells need more at the tile's utilization.
@@ -415,6 +418,10 @@ TOP_CTS_ARGS :=
 # Clock wires longer than this get buffers after the tree (R09: 8 flops of
 # the top at 110 ps of clock slew at TT).
 TOP_CLOCK_MAX_WIRE_UM := 60
+# Buffers in front of each tile's clock pin, so that the tiles' registers
+# arrive with the top's own on average (R13: 64.1 ps early at SS)
+TOP_BLOCK_CLOCK_MAX_BUFFERS := 4
+TOP_BLOCK_CLOCK_MIN_PS := 10
 TOP_ROUTE_ADJUSTMENTS := M2-M7 0.25
 # Port registers further than this from the mean clock arrival at SS are
 # moved to other leaf nets of their branch in the ECO's first round
@@ -427,14 +434,16 @@ TOP_SIGNOFF_OUT := $(BUILD)/so/top-full
 
 TOP_LATE_ENV := $(TOP_ENV) SLOW_LIBS="$(SLOW_LIBS) $(TOP_BLOCK_LIBS)" FAST_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" \
   RCX_RULES=$(RCX_RULES) CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) \
-  CTS_ARGS="$(TOP_CTS_ARGS)" CLOCK_MAX_WIRE_UM=$(TOP_CLOCK_MAX_WIRE_UM) TRIM_DELAY_BUFFERS=0 CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
+  CTS_ARGS="$(TOP_CTS_ARGS)" CLOCK_MAX_WIRE_UM=$(TOP_CLOCK_MAX_WIRE_UM) BLOCK_CLOCK_FILE=$(TOP_BLOCK_CLOCK) \
+  BLOCK_CLOCK_MAX_BUFFERS=$(TOP_BLOCK_CLOCK_MAX_BUFFERS) BLOCK_CLOCK_MIN_PS=$(TOP_BLOCK_CLOCK_MIN_PS) TRIM_DELAY_BUFFERS=0 CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
   ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
   ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
   ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" GDS_FILES="$(GDS_FILES)" \
   MACRO_LEFS="$(TOP_BLOCK_LEFS)" MACRO_GDS="$(TOP_BLOCK_GDS)" FLOW_HOME=$(FLOW_HOME)
 TOP_LATE_SETTINGS := $(TOP_ENV) $(TOP_OPENROAD_SETTINGS) $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)
-TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(TOP_CTS_ARGS) $(TOP_CLOCK_MAX_WIRE_UM) $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)
+TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(TOP_CTS_ARGS) $(TOP_CLOCK_MAX_WIRE_UM) $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) \
+  $(TOP_BLOCK_CLOCK_MAX_BUFFERS) $(TOP_BLOCK_CLOCK_MIN_PS)
 TOP_ROUTE_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(TOP_ROUTE_ADJUSTMENTS)
 TOP_ECO_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) \
@@ -449,11 +458,12 @@ top-eco: $(TOP_OUT)/7_eco.odb
 top-final: $(TOP_OUT)/final.gds
 top-views: $(TOP_OUT)/views/$(TOP).lef
 
-$(TOP_OUT)/stamps/cts: FORCE $(TOP_OUT)/4_place.odb $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/cts.tcl $(TOP_OUT)/4_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_CTS_SETTINGS))
+$(TOP_OUT)/stamps/cts: FORCE $(TOP_OUT)/4_place.odb $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_CLOCK)
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/block_clock.tcl $(TOP_OUT)/4_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_CLOCK),$(TOP_CTS_SETTINGS))
 
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/stamps/cts
 	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/cts.tcl,5_cts)
+	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/block_clock.tcl,5_1_block_clock)
 
 $(TOP_OUT)/stamps/route: FORCE $(TOP_OUT)/5_cts.odb
 	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/route.tcl $(TOP_OUT)/5_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ROUTE_SETTINGS))
@@ -552,7 +562,7 @@ $(BANK_EARLY_VIEWS)/$(BANK).lef: $(BANK_OUT)/4_1_global_place.odb $(FAST_LIBS) $
 # is routed (BANK_VIEWS=$(BANK_TREE_VIEWS))
 BANK_TREE_VIEWS := $(BANK_OUT)/views_tree
 
-$(addprefix $(BANK_TREE_VIEWS)/$(BANK),_SS.lib _FF.lib _TT.lib): $(BANK_TREE_VIEWS)/$(BANK).lef ;
+$(addprefix $(BANK_TREE_VIEWS)/$(BANK),_SS.lib _FF.lib _TT.lib _SS.clock): $(BANK_TREE_VIEWS)/$(BANK).lef ;
 
 $(BANK_TREE_VIEWS)/$(BANK).lef: $(BANK_OUT)/5_cts.odb $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(@D)

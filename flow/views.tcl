@@ -64,6 +64,22 @@ if {$propagated} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Mean clock arrival
+# The model's clock tree path runs to the latest register, and the top's
+# tree builder balances that against the top's own registers. The mean
+# arrival at this level's registers, from its clock port without a driving
+# cell, lets the top balance the registers' mean instead (flow/cts.tcl).
+# An ideal clock has no arrival to give, so a placed tile's views have no
+# such file.
+if {$propagated} {
+  set file [open $views/${design}_$corner.clock w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $file [format "%s %.2f" $name [mean_clock_arrival $name]]
+  }
+  close $file
+}
+
 if {!$::env(VIEW_ALL)} {
   exit
 }
