@@ -230,12 +230,35 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   global_connect
 
   # The router can stop on a pin without an access point (DRT-1231), on a
-  # net that the round did not touch, and its partial wires then stay behind
-  # with violations that a second run does not clear. Every signal wire is
-  # removed instead, and the router runs again from the global routes.
-  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations} message]} {
+  # net that the round did not touch. The wires of every net at that pin's
+  # cell are removed and the router runs again, up to three times; then
+  # every signal wire is removed and the router runs from the global routes.
+  # The second took about an hour at the top on five threads.
+  set attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     if {![string match *DRT-1231* $message]} {
       error $message
+    }
+    incr attempts
+    set inst "NULL"
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$attempts <= 3 && $inst != "NULL"} {
+      utl::warn FLW 137 "A pin of [$inst getName] lost its access point: the nets at that cell are routed again."
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      continue
     }
     utl::warn FLW 134 "A pin lost its access point: every signal net is routed again."
     foreach net [$block getNets] {
@@ -244,6 +267,7 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
       }
     }
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+    break
   }
   set drc_count [violation_count $reports/eco_drc.rpt]
 
