@@ -406,6 +406,20 @@ still ideal, gave an insertion of 1,030 ps at SS, and the top's tree then put
 267 delay buffers in front of its own flip-flops. After the tile's tree the
 model gives 242 to 303 ps at SS and 133 to 169 ps at FF.
 
+That clock tree path runs to the tile's latest register, and most of the
+tile's registers arrive well before it: in flat timing of R13 the tiles'
+registers arrived 64.1 ps before the top's own on average at SS (549.8
+against 613.9 ps) and 36.4 ps at FF. Since the port budgets count from the
+mean over all registers, hold at the top's input registers then missed by
+about as much. The tile's views therefore also give the mean clock arrival
+at its registers from its clock pin (273.7 ps at SS on R08's tile), and a
+step after the top's tree puts buffers in front of each tile's clock pin,
+one at a time, until the tile's pin arrival plus that mean lies within half
+a buffer's delay of the top's own mean at SS. On R11's tree it added 12
+buffers to the eight tiles, which moved them from 18 to 54 ps early to
+between 14 ps early and 13 ps late (placement parasitics). Hold is repaired
+again after it.
+
 At the top the tree stage cuts clock wires longer than 60 um with buffers
 after the tree is built, and some leaf nets of a gated branch then arrive
 about 40 ps later than others of the same branch. In R13, 28 of the 466
