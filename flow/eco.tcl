@@ -32,6 +32,22 @@ set hold_margin $::env(HOLD_MARGIN_PS)
 read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
 
+# Port budgets
+# The SDC takes as its reference the register nearest the mean clock
+# arrival, chosen when it is read, so it is read again once the parasitics
+# are there and after every change to the clock nets. Read before them, it
+# chose u_output_stage.leave_op_valid[0] on R14's final database, about
+# 25 ps after the mean, and the flow read +9.6 ps of hold at SS on
+# restore_id[0] where sign-off, with leave_preg[55], read -13.7 ps.
+proc read_port_budgets {} {
+  read_constraints
+  set_wire_rc -clock -layer M5
+  utl::info FLW 139 "Port budgets read again: reference [join [lsort [array names ::clock_arrival::chosen]] {, }]."
+  array unset ::clock_arrival::chosen
+}
+array unset ::clock_arrival::chosen
+read_port_budgets
+
 # Each pin of a net, with its cell, place and orientation. A net whose list
 # changes in a round loses its wires and is routed again. The kit's flavours
 # of a cell share their pins and metal, so a swap between them (the last
@@ -187,6 +203,7 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
 
   if {$rounds == 1 && [llength $port_moves] > 0} {
     port_skew_apply $block $port_moves
+    read_port_budgets
   }
 
   remove_fillers
@@ -308,6 +325,7 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   write_spef $::env(OUT)/7_eco.spef
   read_spef -corner slow $::env(OUT)/7_eco.spef
   read_spef -corner fast $::env(OUT)/7_eco.spef
+  read_port_budgets
   set misses [remaining_misses $hold_margin]
 }
 
