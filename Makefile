@@ -480,6 +480,7 @@ $(TOP_OUT)/stamps/eco: FORCE $(TOP_OUT)/6_route.odb $(TOP_OUT)/6_route.spef
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/stamps/eco
 	$(call run,$(TOP_LATE_ENV) $(TOP_PORT_SKEW_ENV) ECO_SLOW_SPEF=$(TOP_OUT)/6_route.spef ECO_FAST_SPEF=$(TOP_OUT)/6_route.spef \
 	  $(TOP_OPENROAD_RUN) $(FLOW_DIR)/eco.tcl,7_eco)
+	$(call run,$(TOP_LATE_ENV) ECO_FINAL_SWAP=1 $(TOP_OPENROAD_RUN) $(FLOW_DIR)/eco.tcl,7_eco_final_swap)
 
 $(TOP_OUT)/stamps/final: FORCE $(TOP_OUT)/7_eco.odb $(TOP_BLOCK_GDS)
 	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/finish.tcl $(TOP_OUT)/7_eco.odb $(GDS_FILES) $(TOP_BLOCK_LEFS) $(TOP_BLOCK_GDS),$(TOP_FINAL_SETTINGS))

@@ -12,7 +12,17 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
-read_db $::env(OUT)/6_route.odb
+# The last round's routes can leave a pin over the slew limit (R14: one
+# output buffer's input at 332.7 ps after round 2, against 320 ps). A
+# second session (ECO_FINAL_SWAP=1) reads the stage's result and its
+# extraction and swaps such drivers to a faster flavour once more, which
+# needs no routing. It writes the database without extracting, since
+# extraction drops the router's patches.
+set final_swap [expr {[info exists ::env(ECO_FINAL_SWAP)] && $::env(ECO_FINAL_SWAP)}]
+if {!$final_swap} {
+  file delete -force $::env(OUT)/7_eco.spef
+}
+read_db $::env(OUT)/[expr {$final_swap ? "7_eco.odb" : "6_route.odb"}]
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
@@ -29,8 +39,17 @@ set hold_margin $::env(HOLD_MARGIN_PS)
 # Parasitics
 # The first round reads sign-off's extraction of this database when the
 # Makefile names it, else the route stage's own.
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+if {$final_swap && ![file exists $::env(OUT)/7_eco.spef]} {
+  utl::info FLW 129 "No ECO round ran, so the first session's swaps stand."
+  exit
+}
+if {$final_swap} {
+  read_spef -corner slow $::env(OUT)/7_eco.spef
+  read_spef -corner fast $::env(OUT)/7_eco.spef
+} else {
+  read_spef -corner slow $::env(ECO_SLOW_SPEF)
+  read_spef -corner fast $::env(ECO_FAST_SPEF)
+}
 
 # Port budgets
 # The SDC takes as its reference the register nearest the mean clock
@@ -149,22 +168,33 @@ proc electrical_drivers {report} {
   return [lsort -unique $drivers]
 }
 
-set swapped 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set changed 0
-  foreach inst [electrical_drivers $reports/eco_electrical.txt] {
-    set master [flavour_faster $inst]
-    if {$master != "NULL"} {
-      $inst swapMaster $master
-      incr changed
+proc swap_faster_drivers {report} {
+  set swapped 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set changed 0
+    foreach inst [electrical_drivers $report] {
+      set master [flavour_faster $inst]
+      if {$master != "NULL"} {
+        $inst swapMaster $master
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {$changed == 0} {
+      break
     }
   }
-  incr swapped $changed
-  if {$changed == 0} {
-    break
-  }
+  utl::info FLW 136 "$swapped drivers of pins over the slew or capacitance limit swapped to a faster flavour."
+  return $swapped
 }
-utl::info FLW 136 "$swapped drivers of pins over the slew or capacitance limit swapped to a faster flavour."
+if {$final_swap} {
+  if {[swap_faster_drivers $reports/eco_electrical_final.txt] > 0} {
+    write_db $::env(OUT)/7_eco.odb
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_final.txt
+  exit
+}
+swap_faster_drivers $reports/eco_electrical.txt
 
 # Port registers
 # Where a limit is set, port registers further than it from the mean clock
