@@ -599,18 +599,34 @@ top-grid-trial: $(TOP_OUT)/final.odb
 
 # Everything from a clean checkout: both levels to GDS and views, the
 # sign-off of each, and the project's own checks. The tile's sign-off runs
-# first, since the top's check of the levels reads its verdict.
+# first, since the top's check of the levels reads its verdict. A part that
+# fails does not stop the others (the first run, R14, stopped at the top's
+# sign-off and ran no own check); the target fails at the end, naming them.
 .PHONY: signoff own-checks
-signoff: bank-signoff bank-views
-	$(MAKE) top-signoff top-views
-	$(MAKE) own-checks
+signoff:
+	@failed=""; \
+	$(MAKE) bank-signoff bank-views || failed="$$failed tile"; \
+	$(MAKE) top-signoff top-views || failed="$$failed top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+# Each own check runs whatever the others gave, and the target fails at the
+# end if any failed or could not run.
+OWN_CHECKS = "python3 scripts/reset_x.py" \
+  "python3 scripts/scan_shift.py $(BANK) --odb $(BANK_OUT)/final.odb" \
+  "python3 scripts/scan_shift.py $(TOP) --odb $(TOP_OUT)/final.odb --tile-odb $(BANK_OUT)/final.odb" \
+  "$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb --signoff $(BANK_SIGNOFF_OUT)" \
+  "$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb --signoff $(TOP_SIGNOFF_OUT)" \
+  "python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)" \
+  "python3 scripts/ir_maps.py $(BANK_SIGNOFF_OUT) --level $(BANK)" \
+  "python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP)"
 
 own-checks: bank-final top-final
-	python3 scripts/reset_x.py
-	python3 scripts/scan_shift.py $(BANK) --odb $(BANK_OUT)/final.odb
-	python3 scripts/scan_shift.py $(TOP) --odb $(TOP_OUT)/final.odb --tile-odb $(BANK_OUT)/final.odb
-	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(BANK) --odb $(BANK_OUT)/final.odb --signoff $(BANK_SIGNOFF_OUT)
-	$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb --signoff $(TOP_SIGNOFF_OUT)
-	python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)
-	python3 scripts/ir_maps.py $(BANK_SIGNOFF_OUT) --level $(BANK)
-	python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  if ! $$check; then echo "own check failed: $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "own-checks: $$failed failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
