@@ -418,7 +418,8 @@ one at a time, until the tile's pin arrival plus that mean lies within half
 a buffer's delay of the top's own mean at SS. On R11's tree it added 12
 buffers to the eight tiles, which moved them from 18 to 54 ps early to
 between 14 ps early and 13 ps late (placement parasitics). Hold is repaired
-again after it.
+again after it. In R14's flat timing the tiles' registers arrived 13.5 ps
+before the top's own at SS and 5.2 ps at FF.
 
 At the top the tree stage cuts clock wires longer than 60 um with buffers
 after the tree is built, and some leaf nets of a gated branch then arrive
@@ -433,7 +434,11 @@ branch (the same clock gate, through buffers only) within 40 um, whose
 registers arrive closest to the mean. A net takes at most four such
 registers. The round's routing and extraction follow, and the stage reports
 the port registers before and after (``eco_port_registers*.txt``). The move
-never crosses a clock gate, so no register changes its enable.
+never crosses a clock gate, so no register changes its enable. In R14 it
+moved 60 registers, and sign-off read the worst port register 53.1 ps from
+the mean at SS (60.4 ps in R13): u_checkpoint_control.restore_valid_q,
+which the step does not count because it follows a port through repeaters
+only and that register sits behind logic.
 
 Both levels have full scan, with one scan enable for each level. Each tile has
 two chains, which the top passes through its own ports. The top adds three

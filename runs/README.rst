@@ -171,3 +171,21 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - not read
+   * - R14 (r14_release_run.rst)
+     - ``rat_bank``
+     - every stage from an empty build, sign-off passes (same layout as R08)
+     - +11.0
+     - 0
+     - +3.2
+     - 0
+     - 0 (router); DRC passes
+     - 3,428.5
+   * - R14 (r14_release_run.rst)
+     - ``rat_top``
+     - every stage from an empty build with the tiles' clock balance and the port register moves; sign-off fails hold and one slew pin
+     - +65.3
+     - 0
+     - -1.4 (FF), -13.7 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,118.8
