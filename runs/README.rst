@@ -189,3 +189,12 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - 1,118.8
+   * - R15 (r15_eco_budgets.rst)
+     - ``rat_top``
+     - ECO again on R14's route with the budgets read after the parasitics and a last flavour swap; SIGNOFF PASS
+     - +65.1
+     - 0
+     - +3.6 (FF), +17.3 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,119.8

@@ -17,16 +17,16 @@ rat_bank,wire_length_um,279681
 rat_top,bench_groups_per_cycle,1
 rat_top,bench_latency_cycles,4
 rat_top,bench_stall_groups_per_cycle,0.997
-rat_top,cell_area_um2,1118.8
+rat_top,cell_area_um2,1119.82
 rat_top,core_area_um2,73089.9
 rat_top,die_area_um2,74152.7
 rat_top,excepted_endpoints,262
 rat_top,exceptions,10
-rat_top,hold_slack_ns,-0.013699
+rat_top,hold_slack_ns,0.003598
 rat_top,max_delays_ns,1
 rat_top,period_ns,1.111
-rat_top,power_mw,131.275
-rat_top,setup_slack_ns,0.06525
+rat_top,power_mw,131.277
+rat_top,setup_slack_ns,0.065087
 rat_top,synth_cells,4712
 rat_top,timed_endpoints,8818
-rat_top,wire_length_um,346469
+rat_top,wire_length_um,346442

@@ -10,46 +10,42 @@ top's own logic (`rat_top`).
 
 <img src="runs/rat_top_final.png" width="160" alt="Routed top level: eight bank tiles beside the central spine">
 
-**Status: not signed off.** `make signoff` has rebuilt both levels from
-an empty build folder to GDS, hand-off views and sign-off (R14; the run
-took two invocations of make, see `runs/r14_release_run.rst`). The bank
-tile signs off: SIGNOFF PASS, on a layout identical to R08's. The top
-passes 25 of its sign-off checks (R14), among them DRC, LVS, the static IR
-drop (1.21% on VDD and 1.15% on VSS against its 1.8% share) and, since
-its ECO now moves port registers onto better leaf nets, the port skew
-(53.1 ps against sign-off's 55.6 ps). It fails hold on the restore inputs
-(-13.7 ps at SS, -1.4 ps at FF), because its ECO chose the constraints'
-reference register before reading the parasitics, and one slew pin
-(332.7 ps against 320 ps) that its last round left; the stage now
-handles both, and a run with those fixes had not reached sign-off when
-this was written. The project's own checks miss the tile's 52%
-utilization, 30 ps at the port registers of both levels, and hold on the
-same restore path in flat timing. Every open item is listed with its
-figure in `signoff/pending`.
+**Status: both levels pass sign-off; the project's own targets are not all
+met.** The bank tile gives SIGNOFF PASS on a layout rebuilt by `make
+signoff` from an empty build folder (R14, identical to R08's). The top
+gives SIGNOFF PASS (R15: R14's route with the ECO run again after its
+fixes): setup +65.1 ps, hold +17.3 ps at SS and +3.6 ps at FF, port skew
+52.4 ps against sign-off's 55.6 ps, static IR drop 1.21% on VDD and 1.15%
+on VSS against its 1.8% share, DRC and LVS clean. No single uninterrupted
+`make signoff` of this checkout from an empty build has been run yet: R14
+took two invocations of make, and R15 re-ran the top from its ECO. The
+project's own checks miss the tile's 52% utilization and 30 ps at the
+port registers of both levels; flat timing is listed with its figures.
+Every open item is in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +65.3 ps (sign-off, extracted); flat +11.0 ps | R14 |
-| hold | 8 ps uncertainty, at FF too | tile +3.2 ps at FF; top -1.4 ps at FF and -13.7 ps at SS (restore inputs); flat -7.2 ps at FF and -27.5 ps at SS on the same path | R14 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +65.1 ps (sign-off, extracted); flat +11.0 ps (R14) | R14, R15 |
+| hold | 8 ps uncertainty, at FF too | tile +3.2 ps at FF; top +3.6 ps at FF, +17.3 ps at SS; flat -27.5 ps at SS and -7.2 ps at FF on restore_id[0] (R14) | R14, R15 |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
 | tile size | about 26,000 cells | 24,665 synthesized, 26,174 routed | R01, R08 |
-| top's own logic | about 10,000 cells | 4,712 synthesized, 8,853 placed | R05, R14 |
+| top's own logic | about 10,000 cells | 4,712 synthesized, 8,867 placed | R05, R15 |
 | tile utilization | 52% | 48.3% routed (logic cells over core) | R14 (as R08) |
 | channels | at most 10 um | 5.2 um tile to spine, 5.1 um between rows | R14 |
-| SLVT share | at most 35% per level | 2.4% tile, 1.1% top (routed) | R14 |
-| port registers | within 30 ps of the mean clock arrival | tile 38.3 ps, top 53.1 ps | R14 |
+| SLVT share | at most 35% per level | 2.4% tile, 1.1% top (routed) | R14, R15 |
+| port registers | within 30 ps of the mean clock arrival | tile 38.3 ps, top 52.4 ps | R14, R15 |
 | M6 for top-level buses | one third of the tile's tracks | 450 of 1,333 tracks (34%) in six 4.8 um bands | R02 |
-| power under the power virus | none | tile 15.28 mW, whole block 131.3 mW at TT | R14 |
-| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.58% (share 0.6%), top 1.21% VDD and 1.15% VSS (share 1.8%), at the virus power; whole drop 1.79% VDD, 2.23% at 1.25 times it | R14 |
+| power under the power virus | none | tile 15.28 mW, whole block 131.3 mW at TT | R14, R15 |
+| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.58% (share 0.6%), top 1.21% VDD and 1.15% VSS (share 1.8%), at the virus power; whole drop 1.79% VDD, 2.23% at 1.25 times it | R14, R15 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (top's draw) | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 96.7% branches | `signoff --only coverage` |
 
 Per-rail IR maps at 1.25 times the virus power are in `runs/`
 (`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
-`rat_top_VSS_ir.png`, from R14); the top's maps show its own cells, and
+`rat_top_VSS_ir.png`, from R14 and R15); the top's maps show its own cells, and
 each tile as the node at which the check reports it. The RTL is frozen
 with the die outline of 206.5 x 359.1 um: from the signed-off release on, a
 change goes through the ECO route of the specification (Specification of
