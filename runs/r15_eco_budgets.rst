@@ -65,3 +65,29 @@ mutants 30 of 30 and 19 of 20 in control, coverage 100% of lines and
 96.7% of branches. The specification's 30 ps at the port registers is
 still missed (52.4 ps, restore_valid_q, which the ECO's step does not
 count as a port register).
+
+The project's own checks
+------------------------
+
+``make own-checks`` (the target now runs every check and fails at the
+end): three of eight failed.
+
+* ``scripts/reset_x.py``: RESET-X PASS. ``scripts/scan_shift.py``: both
+  tile chains and all 20 top chains shift, no flip-flop off a chain (SCAN
+  PASS at both levels).
+* ``scripts/check_targets.py``: the tile fails utilization (48.3%) and port
+  registers (38.3 ps), the top fails port registers (52.4 ps against
+  30 ps); channels, pin sides, SLVT (1.1%) and cell counts (8,867) pass.
+* ``scripts/flat_timing.py`` (465 s): setup passes everywhere (worst
+  +11.0 ps inside a tile); hold passes at SS (+3.0 ps, scan_in[17] to
+  leave_preg[136]) and in shift mode, and fails in func at FF and TT::
+
+     FAIL  func  FF hold      -3.2 ps, bar 0  grp_src_tag[43] -> u_input_stage.src_tag[43]$_DFF_P_/D
+           func  FF mean clock arrival 331.3 ps over every register, 335.9 ps over the top's own, 330.9 ps over the tiles'
+     FAIL  func  TT hold      -0.7 ps, bar 0  alloc_preg[34] -> u_input_stage.group_preg[34]$_DFF_P_/D
+
+  The top alone meets the first by 3.6 ps; the mean over every register
+  lies 4.6 ps before the top's own at FF, and the tiles' clock balance,
+  which works on placement estimates, leaves them 13.4 ps early at SS.
+* ``scripts/ir_maps.py``: the per-rail maps in ``runs/``, 8.44 mV on VDD
+  and 8.05 mV on VSS at the top's worst node at the power-virus power.

@@ -20,15 +20,16 @@ on VSS against its 1.8% share, DRC and LVS clean. No single uninterrupted
 `make signoff` of this checkout from an empty build has been run yet: R14
 took two invocations of make, and R15 re-ran the top from its ECO. The
 project's own checks miss the tile's 52% utilization and 30 ps at the
-port registers of both levels; flat timing is listed with its figures.
+port registers of both levels, and flat timing misses hold at FF by
+3.2 ps on one input path that the top alone meets by 3.6 ps.
 Every open item is in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +65.1 ps (sign-off, extracted); flat +11.0 ps (R14) | R14, R15 |
-| hold | 8 ps uncertainty, at FF too | tile +3.2 ps at FF; top +3.6 ps at FF, +17.3 ps at SS; flat -27.5 ps at SS and -7.2 ps at FF on restore_id[0] (R14) | R14, R15 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +11.0 ps, top +65.1 ps (sign-off, extracted); flat +11.0 ps | R14, R15 |
+| hold | 8 ps uncertainty, at FF too | tile +3.2 ps at FF; top +3.6 ps at FF, +17.3 ps at SS; flat +3.0 ps at SS, -3.2 ps at FF (grp_src_tag[43]) and -0.7 ps at TT | R14, R15 |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
 | tile size | about 26,000 cells | 24,665 synthesized, 26,174 routed | R01, R08 |
