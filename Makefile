@@ -99,7 +99,10 @@ BANK_RTL := rtl/rat_pkg.sv rtl/rat_clock_gate.sv $(sort $(wildcard rtl/rat_bank*
 BANK_CELL_ESTIMATE := 26000
 BANK_SDC := $(firstword $(wildcard constraints/$(BANK).sdc) $(BANK_OUT)/scratch.sdc)
 BANK_CORE_UTILIZATION := 0.52
-BANK_AREA_GROWTH := 1.15
+# The core is sized from the scan netlist's cell area, with room for the
+# tree and repair buffers. R08's tile grew 7% from there, so an allowance of
+# 15% left it at 48.3% against 52%; with 9% it came to 51.9% (R17, R19).
+BANK_AREA_GROWTH := 1.09
 BANK_M6_STRAP_WIDTH := 0.288
 BANK_M6_STRAP_SPACING := 0.096
 # M6 supply straps about every 13 um, with a reserved band between pairs
@@ -191,13 +194,20 @@ ROUTE_MIN_SLACK_PS := -50
 BANK_ROUTE_ADJUSTMENTS := M2-M6 0.25
 ECO_ROUNDS := 2
 ECO_ROUTE_ITERATIONS := 10
-# The tile's ECO round for 0.9 ps of hold at FF (R08) put in 20 buffers, and
-# its detailed route then stayed at 418 markers (M1 and M2 spacing) over
-# three passes. The tile's routed database goes on unchanged until that is
-# understood; its hold still meets sign-off, without the 6 ps kept for flat
-# timing.
-BANK_ECO_ROUNDS := 0
+# The tile at 52% leaves routing with setup missed by about 10 ps, so its
+# ECO repairs setup, moves port registers and repairs hold to the margin
+# kept for flat timing. The router leaves routed nets alone in its first
+# three passes, so a round's markers stay until the fourth (R17: 895, 428,
+# 418, 7, 0). R19's first round left 6 slew pins of one net, which the
+# second mended.
+BANK_ECO_ROUNDS := 2
 ECO_SETUP_MARGIN_PS := 5
+# Port registers further than this from the mean clock arrival at SS are
+# moved to other leaf nets of their branch in the ECO's first round
+# (flow/port_skew.tcl).
+BANK_PORT_SKEW_ENV := PORT_SKEW_PS=27 PORT_SKEW_CLOCK=clk PORT_SKEW_CORNER=slow PORT_SKEW_REACH_UM=30 \
+  PORT_SKEW_GAIN_PS=5 PORT_SKEW_LEAF_REGISTERS=40 PORT_SKEW_NET_MOVES=4 \
+  PORT_SKEW_SKIP="clk scan_en test_mode"
 # The filler placer matches each gap's implant, so every flavour has fillers.
 FILL_CELLS := $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
 PHYSICAL_CELLS := TAPCELL_$(PRIMARY) $(FILL_CELLS)
@@ -238,7 +248,7 @@ BANK_CTS_SETTINGS := $(BANK_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER)
 BANK_ROUTE_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(BANK_ROUTE_ADJUSTMENTS)
 BANK_ECO_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(HOLD_MARGIN_PS) $(BANK_ECO_ROUNDS) $(ECO_ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) \
-  $(BANK_ROUTE_ADJUSTMENTS)
+  $(BANK_ROUTE_ADJUSTMENTS) $(BANK_PORT_SKEW_ENV)
 BANK_FINAL_SETTINGS := $(BANK_LATE_SETTINGS) $(FILL_CELLS) $(PHYSICAL_CELLS) $(GDS_FILES)
 BANK_VIEWS_SETTINGS := $(BANK_LATE_SETTINGS) $(RCX_RULES) $(TYPICAL_LIBS)
 
@@ -264,11 +274,11 @@ $(BANK_OUT)/6_route.odb: $(BANK_OUT)/stamps/route
 $(BANK_OUT)/6_route.spef: $(BANK_OUT)/6_route.odb ;
 
 $(BANK_OUT)/stamps/eco: FORCE $(BANK_OUT)/6_route.odb $(BANK_ECO_SLOW_SPEF) $(BANK_ECO_FAST_SPEF)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/eco.tcl $(BANK_OUT)/6_route.odb \
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/port_skew.tcl $(BANK_OUT)/6_route.odb \
 	  $(BANK_ECO_SLOW_SPEF) $(BANK_ECO_FAST_SPEF) $(BANK_SDC),$(BANK_ECO_SETTINGS))
 
 $(BANK_OUT)/7_eco.odb: $(BANK_OUT)/stamps/eco
-	$(call run,$(BANK_LATE_ENV) ECO_SLOW_SPEF=$(BANK_ECO_SLOW_SPEF) ECO_FAST_SPEF=$(BANK_ECO_FAST_SPEF) \
+	$(call run,$(BANK_LATE_ENV) $(BANK_PORT_SKEW_ENV) ECO_SLOW_SPEF=$(BANK_ECO_SLOW_SPEF) ECO_FAST_SPEF=$(BANK_ECO_FAST_SPEF) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl,7_eco)
 
 $(BANK_OUT)/stamps/final: FORCE $(BANK_OUT)/7_eco.odb

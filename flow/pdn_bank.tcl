@@ -38,12 +38,14 @@ set strap_offset [expr {double([lindex $band_centres 0] - [[$block getCoreArea] 
   - $strap_pitch / 2 - $strap_pair / 2 + $strap_width / 2}]
 
 # Grid
-# M5 straps are at half the platform's pitch. With 5.4 um the placed tile's
-# own drop, scaled to 10 mW, was about 0.6% of 0.7 V, and with 2.7 um about 0.3%.
+# M5 straps at 2.16 um. The drop sits mostly in the M1 and M2 rails between
+# them: on R08's routed tile and power the grid trial read 3.82 mV at a
+# pitch of 2.7 um and 3.20 mV at 2.16 um, against the tile's 4.2 mV share,
+# and the tile at 52% has the same power on a smaller grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
