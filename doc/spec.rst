@@ -475,26 +475,28 @@ cross the tiles in the reserved M6 bands.
 The tile core is sized from the synthesized area with scan flip-flops. The
 first estimates of 26,000 cells and about 2,690 um2 gave a 78 um square.
 The first synthesis (run R01) maps for delay, and the 3,643 buffers that ABC
-adds for the lookup fan-out raise the area, so the tile is larger:
+adds for the lookup fan-out raise the area, so the tile is larger. With an
+allowance of 15% for growth the routed tile came to 48.3% (run R08), and
+with 9% it comes to 51.9% (run R17):
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - step (run R02, floorplan report)
+   * - step (run R17, floorplan report)
      - size
    * - cell area after the swap to scan flip-flops
      - 3,180 um2 (3,075 um2 before the swap)
-   * - x 1.15 for clock tree and repair growth
-     - 3,657 um2
+   * - x 1.09 for clock tree and repair growth
+     - 3,466 um2
    * - / 0.52 utilization, since the compare array is wire-bound
-     - 7,032 um2
+     - 6,665 um2
    * - side of a square core, the square root
-     - 83.9 um
+     - 81.6 um
    * - rounded up to the 2.16 um grid of rows and tracks
-     - 84.24 x 84.24 um, on an 85.10 x 85.32 um die
+     - 82.08 x 82.08 um, on an 82.944 x 83.160 um die
 
-The die follows from the tiles (run R03):
+The die follows from the tiles (runs R03 and R20):
 
 .. list-table::
    :header-rows: 1
@@ -503,24 +505,25 @@ The die follows from the tiles (run R03):
    * - item
      - size
    * - die width
-     - 2 x 85.10 + 2 x 5.18 + 24.19 + 2 x 0.86 = 206.5 um (two tile columns,
+     - 2 x 82.94 + 2 x 5.18 + 24.19 + 2 x 0.86 = 202.18 um (two tile columns,
        two channels, the spine and a margin)
    * - die height
-     - 4 x 85.32 + 3 x 5.11 + 2 x 1.24 = 359.1 um
+     - 4 x 83.16 + 3 x 5.16 + 1.15 + 1.19 = 350.46 um (four tile rows, three
+       channels and the margins, on the 0.192 um and 0.27 um grids)
    * - die area
-     - 206.5 x 359.1 = 74,150 um2
+     - 202.18 x 350.46 = 70,855 um2
    * - channels
-     - 5.18 um beside the spine and 5.11 um between tile rows, at most 10 um,
+     - 5.18 um beside the spine and 5.16 um between tile rows, at most 10 um,
        with no standard cells
    * - spine
      - 24.19 um wide, full height
 
 The tile routes on M1 to M6 and keeps a third of its M6 tracks free for the
 top's buses, in horizontal bands of at most 8 um between its own M6 supply
-straps. Six bands of 75 tracks (4.8 um each) keep 450 of the tile's 1,333 M6
+straps. Six bands of 73 tracks (4.67 um each) keep 438 of the tile's 1,299 M6
 tracks free, 34%. The tile's pins are on M4 and M6 along the spine side. The
 tile has 415 signal pins (237 inputs with ``clk`` and 178 outputs), and at
-every second track the 84.24 um side alone offers 84.24 / 0.048 / 2 = 877
+every second track the 82.08 um side alone offers 82.08 / 0.048 / 2 = 855
 places on M4. The top routes up to M7. M8 and M9 carry only power.
 
 Power grid and IR drop
@@ -531,7 +534,7 @@ straps, which are also its supply pins. The top adds vertical M7 straps,
 every 2.7 um over the tile columns and every 10.8 um over the spine, joined
 to the tiles' M6 straps and to the spine's own grid. Above them M8 and M9
 carry only power, in pairs of 1.6 um straps, ten pairs to a bump pitch. VDD and VSS bumps alternate at 50 um pitch over the
-block, which gives 4 x 7 = 28 bump sites over the 206.5 x 359.1 um die.
+block, which gives 4 x 7 = 28 bump sites over the 202.18 x 350.46 um die.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus power.
 Static drop is linear in current, so at the power-virus power itself the bound
@@ -779,9 +782,10 @@ Each of these scripts will be run once on a deliberately bad input to show
 that it fails.
 
 The RTL is frozen from the release that first took both levels to GDS
-(runs R08 and R09), with the die outline of 206.5 x 359.1 um given under
-Floorplan. Since then only the physical implementation has changed. Once
-the design is signed off, its RTL and the scripts that build it stay as
+(runs R08 and R09). Since then only the physical implementation has
+changed. The die outline is 202.176 x 350.460 um, as given under
+Floorplan. It shrank from 206.5 x 359.1 um when the tile was brought to
+52% (run R20). Once the design is signed off, its RTL and the scripts that build it stay as
 they are, so that ``make`` still rebuilds its database. A change that is
 asked for after that is made as an ECO: a script that works on that
 database, with any change to the RTL or the tests kept as a patch in

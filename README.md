@@ -57,7 +57,7 @@ Per-rail IR maps at 1.25 times the virus power are in `runs/`
 (`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
 `rat_top_VSS_ir.png`, from R14 and R15); the top's maps show its own cells, and
 each tile as the node at which the check reports it. The RTL is frozen
-with the die outline of 206.5 x 359.1 um: from the signed-off release on, a
+with the die outline of 202.176 x 350.460 um (R20): from the signed-off release on, a
 change goes through the ECO route of the specification (Specification of
 the register alias table, section Verification plan).
 
