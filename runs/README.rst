@@ -234,3 +234,21 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - not read
+   * - R20 (r20_release_run.rst)
+     - ``rat_bank``
+     - one ``make signoff`` from an empty build with the tile at 52%; SIGNOFF PASS
+     - +6.4
+     - 0
+     - +6.5
+     - 0
+     - 0 (router); DRC passes
+     - 3,463
+   * - R20 (r20_release_run.rst)
+     - ``rat_top``
+     - the same run on R20's tile; SIGNOFF PASS, port registers 43.9 ps against the specification's 30 ps
+     - +68.0
+     - 0
+     - +13.0 (FF), +35.9 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,115.6
