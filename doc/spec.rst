@@ -419,7 +419,8 @@ a buffer's delay of the top's own mean at SS. On R11's tree it added 12
 buffers to the eight tiles, which moved them from 18 to 54 ps early to
 between 14 ps early and 13 ps late (placement parasitics). Hold is repaired
 again after it. In R14's flat timing the tiles' registers arrived 13.5 ps
-before the top's own at SS and 5.2 ps at FF.
+before the top's own at SS and 5.2 ps at FF, and in R20's 3.3 ps at SS and
+0.2 ps at FF.
 
 At the top the tree stage cuts clock wires longer than 60 um with buffers
 after the tree is built, and some leaf nets of a gated branch then arrive
