@@ -646,7 +646,7 @@ OWN_CHECKS = "python3 scripts/reset_x.py" \
   "$(OPENROAD) -python -exit -no_splash scripts/check_targets.py --level $(TOP) --odb $(TOP_OUT)/final.odb --signoff $(TOP_SIGNOFF_OUT)" \
   "python3 scripts/flat_timing.py --tile-signoff $(BANK_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT)" \
   "python3 scripts/ir_maps.py $(BANK_SIGNOFF_OUT) --level $(BANK)" \
-  "python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP)"
+  "python3 scripts/ir_maps.py $(TOP_SIGNOFF_OUT) --level $(TOP) --tile-signoff $(BANK_SIGNOFF_OUT)"
 OWN_CHECKS_OUT := $(BUILD)/own-checks
 
 own-checks: bank-final top-final
@@ -666,3 +666,14 @@ own-checks: bank-final top-final
 	done; \
 	if [ $$failed -gt 0 ]; then echo "own-checks: $$failed failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
+
+# What chip integration receives, gathered from the build after make signoff:
+# both levels' GDS, LEF, Liberty, netlist and SPEF by corner, constraints by
+# mode, IR maps and drop data, and sign-off's verdicts, with a manifest of
+# hashes, stages and commits. It rebuilds nothing, so it names no stage's file
+# as a prerequisite, and it fails, naming them, if any expected file is missing.
+HANDOFF_OUT ?= $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py --out $(HANDOFF_OUT) --tile $(BANK) $(BANK_OUT) $(BANK_SIGNOFF_OUT) \
+	  --top $(TOP) $(TOP_OUT) $(TOP_SIGNOFF_OUT) --own-checks $(OWN_CHECKS_OUT)

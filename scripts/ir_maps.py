@@ -1,7 +1,14 @@
 #!/usr/bin/env python3
-"""Per-rail maps of static IR drop at 1.25 times the power-virus power, from sign-off's ir/NET.voltage.csv."""
+"""Per-rail maps of static IR drop at 1.25 times the power-virus power, from sign-off's ir/NET.voltage.csv.
+
+With --tile-signoff the top's map also shows every tile instance with its
+combined drop: the top's drop at the instance's supply pins plus the tile's
+own worst drop from the tile's sign-off run, held to the specification's
+limit for the whole drop."""
 import argparse
 import csv
+import json
+import re
 import shutil
 import struct
 import subprocess
@@ -15,6 +22,12 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 SUPPLY_V = 0.7
 SCALE = 1.25
+# The specification's limit on the whole drop, tile and top together, at
+# SCALE times the power-virus power (doc/spec.rst, Power grid and IR drop)
+WHOLE_PCT = 3.0
+# The top's power of each tile instance and the tile's own power, at the
+# same workload, must agree this closely for their drops to add.
+POWER_MATCH = 0.01
 RAILS = {"VDD": "power", "VSS": "ground"}
 COLUMNS = ("X location", "Y location", "Voltage")
 TOLERANCE_V = 1e-6
@@ -62,6 +75,8 @@ def arguments():
     parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="map extent in um; default: the pins' extent")
     parser.add_argument("--out", help="default: build/LEVEL/views")
+    parser.add_argument("--tile-signoff", help="the tile's sign-off output folder; at the top, each tile instance is "
+                        "drawn with the top's drop at its pins plus the tile's own worst drop")
     return parser.parse_args()
 
 
@@ -77,24 +92,28 @@ def share_pct(options):
 # Voltages
 # Columns are found by their names in the header, as OpenROAD's
 # analyze_power_grid writes its voltage file.
-def read_voltages(path):
+def read_voltages(path, with_names=False):
     if not path.is_file():
         raise Failure(f"missing {path}")
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
         header = [name.strip() for name in next(rows, [])]
-        if not set(COLUMNS) <= set(header):
-            raise Failure(f"{path}: header {header} lacks {COLUMNS}")
+        wanted = COLUMNS + (("Instance",) if with_names else ())
+        if not set(wanted) <= set(header):
+            raise Failure(f"{path}: header {header} lacks {wanted}")
         columns = [header.index(name) for name in COLUMNS]
-        values = []
+        name_column = header.index("Instance") if with_names else None
+        values, names = [], []
         for number, row in enumerate(rows, start=2):
             try:
                 values.append([float(row[column]) for column in columns])
+                if with_names:
+                    names.append(row[name_column].replace("\\", ""))
             except (IndexError, ValueError):
                 raise Failure(f"{path} line {number}: unparsed {row}")
     if not values:
         raise Failure(f"{path}: no pins")
-    return np.array(values)
+    return (np.array(values), np.array(names)) if with_names else np.array(values)
 
 
 def drops_mv(net, voltages, path):
@@ -120,7 +139,22 @@ def binned(points, drop, extent):
     worst = np.full((rows, columns), np.nan)
     order = np.argsort(drop)
     worst[row[order], column[order]] = drop[order]
-    return worst
+    return worst, size
+
+
+def paint(worst, size, extent, box, value):
+    """Give the bins whose centres lie in box (um) the value; return their (first row, last row, first column,
+    last column)."""
+    x0, _, _, y1 = extent
+    rows, columns = worst.shape
+    first_column = max(0, int(np.ceil((box[0] - x0) / size - 0.5)))
+    last_column = min(columns - 1, int(np.floor((box[2] - x0) / size - 0.5)))
+    first_row = max(0, int(np.ceil((y1 - box[3]) / size - 0.5)))
+    last_row = min(rows - 1, int(np.floor((y1 - box[1]) / size - 0.5)))
+    if first_column > last_column or first_row > last_row:
+        raise Failure(f"the box {box} lies outside the map {extent}")
+    worst[first_row:last_row + 1, first_column:last_column + 1] = value
+    return first_row, last_row, first_column, last_column
 
 
 def colour(values, bound):
@@ -133,7 +167,7 @@ def colour(values, bound):
     return image.astype(np.uint8)
 
 
-def text(image, left, top, line):
+def text(image, left, top, line, scale=GLYPH_SCALE):
     for index, character in enumerate(line):
         code = GLYPHS.get(character)
         if code is None:
@@ -142,12 +176,31 @@ def text(image, left, top, line):
             bits = int(code[2 * row:2 * row + 2], 16)
             for bit in range(5):
                 if bits & (16 >> bit):
-                    y = top + row * GLYPH_SCALE
-                    x = left + (index * 6 + bit) * GLYPH_SCALE
-                    image[y:y + GLYPH_SCALE, x:x + GLYPH_SCALE] = 0
+                    y = top + row * scale
+                    x = left + (index * 6 + bit) * scale
+                    image[y:y + scale, x:x + scale] = 0
 
 
-def draw(worst, bound, title):
+def outline(image, top, left, bottom, right):
+    """A black frame around the pixels from (top, left) to (bottom, right)."""
+    image[top, left:right + 1] = image[bottom, left:right + 1] = 0
+    image[top:bottom + 1, left] = image[top:bottom + 1, right] = 0
+
+
+def tag(image, top, left, bottom, right, lines):
+    """Lines of small text in a white box at the centre of the pixels from (top, left) to (bottom, right)."""
+    width = 6 * max(len(line) for line in lines) + 2
+    height = 9 * len(lines) + 1
+    x = (left + right - width) // 2
+    y = (top + bottom - height) // 2
+    image[y:y + height, x:x + width] = 255
+    for number, line in enumerate(lines):
+        text(image, x + 2 + 3 * (max(len(other) for other in lines) - len(line)), y + 2 + 9 * number, line, 1)
+
+
+def draw(worst, bound, title, boxes=()):
+    """The map with a colour bar; boxes are (first row, last row, first column, last column, label lines) in
+    bins, each framed and labelled."""
     rows, columns = worst.shape
     pixel = max(1, MAP_PX // max(rows, columns))
     field = np.kron(colour(worst, bound), np.ones((pixel, pixel, 1), np.uint8))
@@ -159,6 +212,11 @@ def draw(worst, bound, title):
     left = (WIDTH_PX - field.shape[1]) // 2
     map_top = MARGIN_PX + len(title) * line_px + 8
     image[map_top:map_top + field.shape[0], left:left + field.shape[1]] = field
+    for first_row, last_row, first_column, last_column, lines in boxes:
+        top, bottom = map_top + first_row * pixel, map_top + (last_row + 1) * pixel - 1
+        start, end = left + first_column * pixel, left + (last_column + 1) * pixel - 1
+        outline(image, top, start, bottom, end)
+        tag(image, top, start, bottom, end, lines)
 
     # Colour bar, 0 to the bound, then the colour above it
     over_width = 4 * 6 * GLYPH_SCALE
@@ -194,6 +252,159 @@ def shrink(path):
         raise Failure(f"pngquant exit {result.returncode} on {path}: {result.stderr.strip()}")
 
 
+# Tile instances at the top
+def read_report(folder):
+    path = folder / "report.json"
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    try:
+        with open(path) as stream:
+            return json.load(stream)
+    except (OSError, ValueError) as error:
+        raise Failure(f"{path}: unreadable: {error}")
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def tile_boxes(signoff, tile):
+    """The die and {instance: box} of the tile's instances, in um, from sign-off's survey of the top's layout."""
+    path = signoff / "placement" / "survey.tsv"
+    if not path.is_file():
+        raise Failure(f"missing {path}")
+    units, die, boxes = None, None, {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "block":
+                    units = float(fields[1])
+                    die = tuple(float(value) / units for value in fields[3:7])
+                elif fields[0] == "instance" and fields[2] == tile:
+                    if fields[3] != "1":
+                        raise Failure(f"{path} line {number}: {fields[1]} is not placed")
+                    boxes[fields[1]] = tuple(float(value) / units for value in fields[4:8])
+            except (IndexError, ValueError, TypeError):
+                raise Failure(f"{path} line {number}: unparsed {fields[:8]}")
+    if die is None or len(die) != 4:
+        raise Failure(f"{path}: no block line with the die")
+    if not boxes:
+        raise Failure(f"{path}: no instance of {tile}")
+    return die, {name: boxes[name] for name in sorted(boxes, key=natural)}
+
+
+def tile_power(top_report, tile_report, count, top_folder, tile_folder):
+    """The tile's own power and the top's power of each of its count instances, in mW, which must agree."""
+    try:
+        own = float(tile_report["figures"]["power_mw"])
+    except (KeyError, TypeError, ValueError):
+        raise Failure(f"{tile_folder / 'report.json'} has no figure power_mw")
+    try:
+        blocks = float(top_report["figures"]["macro_power_mw"])
+    except (KeyError, TypeError, ValueError):
+        raise Failure(f"{top_folder / 'report.json'} has no figure macro_power_mw")
+    each = blocks / count
+    if not own > 0 or abs(each - own) > POWER_MATCH * own:
+        raise Failure(f"the top's run drew {each:.3f} mW for each of its {count} tile instances and the tile's own "
+                      f"run {own:.3f} mW, so their drops do not add")
+    return own, each
+
+
+def tiles(options, folder, out):
+    """The top's map with every tile instance at its combined drop. Returns the failures."""
+    signoff = folder.parent if folder.name == "ir" else folder
+    tile_signoff = Path(options.tile_signoff)
+    tile_signoff = tile_signoff.parent if tile_signoff.name == "ir" else tile_signoff
+    whole_mv = WHOLE_PCT * SUPPLY_V * 10
+    try:
+        top_report, tile_report = read_report(signoff), read_report(tile_signoff)
+        tile = tile_report.get("top")
+        if not tile:
+            raise Failure(f"{tile_signoff / 'report.json'} names no top design")
+        die, boxes = tile_boxes(signoff, tile)
+        own_mw, each_mw = tile_power(top_report, tile_report, len(boxes), signoff, tile_signoff)
+    except Failure as failure:
+        print(f"FAIL  {failure}")
+        return 1
+    extent = options.die or die
+    print(f"tiles {len(boxes)} instances of {tile} ({', '.join(boxes)}); the tile's run {own_mw:.3f} mW, the top's "
+          f"{each_mw:.3f} mW for each instance")
+    print(f"limit {WHOLE_PCT}% of {SUPPLY_V} V ({whole_mv:.2f} mV) on the whole drop, tile and top together, at "
+          f"{SCALE} times the power-virus power")
+
+    failures = 0
+    for net in RAILS:
+        top_path = folder / f"{net}.voltage.csv"
+        tile_path = tile_signoff / "ir" / f"{net}.voltage.csv"
+        try:
+            table, names = read_voltages(top_path, with_names=True)
+            drop = drops_mv(net, table[:, 2], top_path)
+            tile_table = read_voltages(tile_path)
+            tile_drop = drops_mv(net, tile_table[:, 2], tile_path)
+            tile_worst = float(tile_drop.max())
+            # The top's voltage file has one row for each tile instance and rail: the solver's node for the
+            # instance, which it joins to every pin shape of the instance, and where sign-off reports the tile.
+            at_pins = {}
+            for name in boxes:
+                mine = names == name
+                if not mine.any():
+                    raise Failure(f"{top_path}: no {net} pin of {name}")
+                at_pins[name] = float(drop[mine].max())
+            own = ~np.isin(names, list(boxes))
+            if not own.any():
+                raise Failure(f"{top_path}: no pin of the top's own cells")
+            points, own_drop = table[own, :2], drop[own]
+            worst_own = int(np.argmax(own_drop))
+        except Failure as failure:
+            print(f"FAIL  {net} {failure}")
+            failures += 1
+            continue
+
+        print(f"{net}: the tile's own worst {tile_worst:.3f} mV at the power-virus power "
+              f"({tile_path}, {len(tile_drop)} pins)")
+        print(f"{'instance':<12} {'rail':<4} {'top at pins':>12} {'tile worst':>11} {'combined':>10} "
+              f"{'at ' + str(SCALE) + 'x':>10} {'share':>7} {'limit':>5}")
+        rows = [(name, at_pins[name], tile_worst) for name in boxes]
+        rows.append(("top's cells", float(own_drop[worst_own]), None))
+        combined = {}
+        for name, top_mv, tile_mv in rows:
+            whole = top_mv + (tile_mv or 0)
+            scaled = whole * SCALE
+            share = 100 * scaled / (SUPPLY_V * 1000)
+            verdict = "pass" if share <= WHOLE_PCT else "FAIL"
+            failures += verdict == "FAIL"
+            combined[name] = scaled
+            tile_text = f"{tile_mv:8.3f} mV" if tile_mv is not None else f"{'-':>11}"
+            print(f"{name:<12} {net:<4} {top_mv:9.3f} mV {tile_text} {whole:7.3f} mV {scaled:7.3f} mV "
+                  f"{share:6.3f}% {WHOLE_PCT:4.1f}% {verdict}")
+
+        worst_name = max(combined, key=combined.get)
+        try:
+            grid, size = binned(points, own_drop * SCALE, extent)
+            framed = []
+            for name, box in boxes.items():
+                value = (at_pins[name] + tile_worst) * SCALE
+                framed.append((*paint(grid, size, extent, box, value), [name, f"{value:.2f}"]))
+            title = [f"{options.level} {net} static drop, mV",
+                     f"at {SCALE}x the power-virus power",
+                     "tiles: top at pins + tile worst",
+                     f"worst {combined[worst_name]:.2f}, bound {whole_mv:.2f}",
+                     f"bound = {WHOLE_PCT}% of {SUPPLY_V} V"]
+            out.mkdir(parents=True, exist_ok=True)
+            picture = out / f"{options.level}_{net}_ir.png"
+            write_png(picture, draw(grid, whole_mv, title, framed))
+            shrink(picture)
+        except Failure as failure:
+            print(f"FAIL  {net} {failure}")
+            failures += 1
+            continue
+        print(f"map   {net} worst {combined[worst_name]:.3f} mV at {SCALE} times the power-virus power, in "
+              f"{worst_name}; {len(own_drop)} pins of the top's own cells and {len(boxes)} tile instances; {picture} "
+              f"({picture.stat().st_size} bytes)")
+    return failures
+
+
 def main():
     options = arguments()
     folder = Path(options.folder)
@@ -202,6 +413,8 @@ def main():
     failures = 0
     try:
         share = share_pct(options)
+        if options.level == "rat_top" and not options.tile_signoff:
+            raise Failure("the top's maps need the tile's sign-off folder (--tile-signoff)")
     except Failure as failure:
         print(f"FAIL  {failure}")
         print("IR MAPS FAIL")
@@ -209,6 +422,11 @@ def main():
     bound = share * SCALE * SUPPLY_V * 10
     print(f"level {options.level}: share {share}% of {SUPPLY_V} V at the power-virus power, "
           f"{share * SCALE:.2f}% ({bound:.2f} mV) at {SCALE} times it")
+
+    if options.tile_signoff:
+        failures = tiles(options, folder, out)
+        print("IR MAPS FAIL" if failures else "IR MAPS WRITTEN")
+        return 1 if failures else 0
 
     for net in RAILS:
         path = folder / f"{net}.voltage.csv"
@@ -225,7 +443,7 @@ def main():
                      f"bound = {share}% of {SUPPLY_V} V x {SCALE}"]
             out.mkdir(parents=True, exist_ok=True)
             picture = out / f"{options.level}_{net}_ir.png"
-            write_png(picture, draw(binned(points, scaled, extent), bound, title))
+            write_png(picture, draw(binned(points, scaled, extent)[0], bound, title))
             shrink(picture)
         except Failure as failure:
             print(f"FAIL  {net} {failure}")

@@ -81,6 +81,14 @@ the top's; each run record gives the counts it used. `make top-grid-trial`
 rebuilds the top's power grid on its routed placement and estimates each
 rail's drop in about a minute, for judging a grid before a full run.
 
+`make handoff` gathers what chip integration receives from the build after
+`make signoff` into `build/handoff` (`HANDOFF_OUT`): both levels' GDS,
+abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by
+mode, IR maps and per-instance drop data, and sign-off's verdicts, with a
+`manifest.tsv` of each file's SHA-256, stage and commit. It rebuilds nothing,
+and it fails, naming them, if an expected file is missing, if a file is not
+the one sign-off read, or if the tile's LEF covers a reserved M6 band.
+
 Tools that the project needs, all used where they are installed: `signoff`
 (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys
 with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog,
