@@ -1,0 +1,405 @@
+Integration of the register alias table
+=======================================
+
+The register alias table (``rat_top``) is a hard block of 202.176 x 350.460
+um (70,855 um2) in the ASAP7 kit. It renames a group of six micro-ops in
+every cycle of the 900 MHz core clock ``clk`` and has an APB port on its own
+clock ``pclk``. Inside it, eight copies of the bank tile ``rat_bank`` stand in
+two columns of four beside a central spine that holds the top's own logic.
+The block has one supply (VDD and VSS, 0.7 V at TT), routes its signals up to
+M7 and carries only power on M8 and M9. Its abstract obstructs every layer
+from M1 to M9 over the whole outline, so nothing of the chip is routed across
+it. Views are given at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+0 C). The design is not signed off yet, and what is open is listed at the
+end of this note.
+
+Figures below come from run R20, the current build, unless another run is
+named. The design itself is described in the Specification of the register
+alias table and its ports in the Interface of the register alias table.
+
+Outline and pins
+----------------
+
+Pins are placed by ``flow/floorplan_top.tcl`` and were read from the routed
+top of R20 (``build/rat_top/final.def`` and the abstract
+``build/rat_top/views/rat_top.lef``, which agree). The block has 594 signal
+pins and the two supply pins. Every pin is 0.24 um deep on the die edge. The
+tiles' own pins are internal and do not appear in the abstract. Group and
+result buses sit over the spine, and the side pins sit level with the
+channels between tile rows, which are counted from the north (row 0). The
+placement is explained in the Specification of the register alias table,
+section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 28 12 10
+
+   * - interface
+     - ports
+     - edge and position (um)
+     - layers
+     - pins
+   * - groups from decode, allocated registers
+     - ``grp_*``, ``alloc_preg``
+     - north, x 89.3 to 112.9
+     - M5 134, M7 97
+     - 231
+   * - dispatch and reorder buffer
+     - ``dsp_*``, ``rob_*``
+     - south, x 89.3 to 112.9
+     - M5 132, M7 96
+     - 228
+   * - branch unit
+     - ``restore_*``, ``commit_*``
+     - west, y 261.3 to 265.8 (rows 0 and 1)
+     - M4 4, M6 4
+     - 8
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - west, y 172.9 and 177.5 (rows 1 and 2)
+     - M6 2
+     - 2
+   * - APB with its clock and reset
+     - ``apb_*``, ``pclk``, ``presetn``
+     - west, y 83.2 to 90.6 (rows 2 and 3)
+     - M4 58, M6 25
+     - 83
+   * - scan of banks 0, 1, 4 and 5
+     - ``scan_in`` and ``scan_out`` 0 to 3 and 8 to 11
+     - east, y 261.3 to 265.8
+     - M4 9, M6 7
+     - 16
+   * - the top's own scan, scan enable, test mode
+     - ``scan_in`` and ``scan_out`` 16 to 19, ``scan_en``, ``test_mode``
+     - east, y 172.9 to 177.5
+     - M4 7, M6 3
+     - 10
+   * - scan of banks 2, 3, 6 and 7
+     - ``scan_in`` and ``scan_out`` 4 to 7 and 12 to 15
+     - east, y 84.6 to 89.2
+     - M4 9, M6 7
+     - 16
+   * - supply
+     - ``VDD``, ``VSS``
+     - vertical straps over the whole die
+     - M9
+     - 2
+
+Positions are pin centres from the die's south-west corner. ``pclk`` is at y
+90.5 and ``presetn`` at y 90.6, both on M4, at the north end of the APB group.
+
+Supply
+------
+
+The block contains its whole grid up to M9. M8 and M9 are meshes of 1.6 um
+straps in VDD and VSS pairs, ten pairs to 50 um, and the M9 straps are the
+block's supply pins (40 VDD and 39 VSS straps in the abstract). The chip
+provides the bumps. There are 28 bump sites at 50 um pitch, four columns at x
+= 26.088, 76.088, 126.088 and 176.088 um and seven rows at y = 25.230 to
+325.230 um. VDD and VSS alternate in both directions, with VDD at the
+south-west site, so each net has 14 bumps. Each bump lands on the M9 strap of
+its own net beside the site's centre (VDD 1 um west of it, VSS 1 um east).
+The list is written by the grid stage to ``build/rat_top/bumps.txt``, and
+``make top-signoff`` checks it against ``signoff/rat_top.bumps.toml``.
+
+Sign-off holds each rail at its nominal voltage at 11 points, 2 um apart,
+along each bump's strap, which stands for a pad 20 um across. The drop in
+the bump, its pad and the package is therefore outside the figures below
+and must fit in what is left of the budget.
+
+Power was taken under the power-virus workload (Specification of the
+register alias table, section Verification plan) at TT:
+
+===================  ==========  =====
+part                 power       run
+===================  ==========  =====
+one tile             15.88 mW    R20
+eight tiles          127.1 mW    R20
+the top's own cells  8.8 mW      R20
+whole block          135.9 mW    R20
+===================  ==========  =====
+
+At 0.7 V the whole block draws 194 mA, about 14 mA for each VDD bump.
+
+The limit is a static drop of 3% per rail at 1.25 times the power-virus
+power, of which the block takes the share below. The tile's share runs from
+its M6 supply pins to its cells and the top's share from the bumps' feed
+points to the tile pins and its own cells (Specification of the register
+alias table, section Power grid and IR drop). The whole drop adds the worst
+points of the two levels, which need not lie over each other, so it errs on
+the high side.
+
+=================================================  =====  ==============  ==============
+part (R20)                                         share  VDD             VSS
+=================================================  =====  ==============  ==============
+tile, at the virus power                           0.6%   0.50%           0.55%
+top, at the virus power                            1.8%   0.96%           1.28%
+whole block, at the virus power                    2.4%   1.46%           1.83%
+whole block, at 1.25 times the virus power         3.0%   1.83%           2.29%
+left for bumps, package and chip, at 1.25 times           1.17% (8.2 mV)  0.71% (5.0 mV)
+=================================================  =====  ==============  ==============
+
+VSS is the tighter rail. Maps of both rails at both levels, at 1.25 times
+the virus power, are in ``runs/`` (``rat_top_VDD_ir.png`` and the like). The
+voltage at every cell's supply pin is in ``build/so/top-full/ir/`` and
+``build/so/bank-full/ir/`` (``VDD.voltage.csv``, ``VSS.voltage.csv``).
+
+Clocks
+------
+
+``clk`` enters on M6 at the middle of the west edge and runs along the
+channel between tile rows 1 and 2 to the centre of the spine. ``pclk`` enters
+on M4 with the APB pins and reaches only the APB flip-flops. Both are
+positive-edge clocks, asynchronous to each other. There is no generated or
+divided clock inside. The block gates its own clocks with the kit's
+integrated clock gate, and ``scan_en`` opens every gate.
+
+The insertion delay from each clock pin is given by the views. The mean
+arrival at the top's own registers is in
+``build/rat_top/views/rat_top_SS.clock`` (and ``_TT``, ``_FF``), and the
+Liberty models carry the ``min_clock_tree_path`` and ``max_clock_tree_path``
+of each clock pin. All are taken without a
+driving cell. Rising edges, in ps:
+
+===========  ======  ============  ==============  ==============  ===============
+clock (R20)  corner  mean arrival  min tree path   max tree path   pin capacitance
+===========  ======  ============  ==============  ==============  ===============
+``clk``      SS      470.9         403.7           536.0           8.8 fF
+``clk``      TT      337.7         286.2           384.2           8.9 fF
+``clk``      FF      260.6         218.1           139.5 (wrong)   9.0 fF
+``pclk``     SS      173.4         147.4           186.9           11.5 fF
+``pclk``     TT      126.4         108.8           135.5           11.6 fF
+``pclk``     FF      98.6          85.6            105.3           11.7 fF
+===========  ======  ============  ==============  ==============  ===============
+
+The chip's tree should clock the block's ``clk`` pin early by the mean
+arrival, so that the block's registers and the chip's registers at the
+interface are clocked together. This is how the top balances its own tiles,
+and the port budgets below count from that mean. The max tree path runs to
+the block's latest register and would clock it too early (Specification of
+the register alias table, section Clocks, resets and scan).
+
+Note that the FF model's ``max_clock_tree_path`` of ``clk`` (139.5 ps rise,
+145.7 ps fall) is below its own minimum and below the mean. Sign-off's clock
+check of R20 found a port register at 299.0 ps with a BUFx2 driving the pin
+at FF, so that figure cannot be right. Use the mean from the ``.clock`` file
+at FF until the model is made again.
+
+Sign-off times the ports with a BUFx2 driving every input, clocks included,
+and then reads the mean ``clk`` arrival as 507.3 ps at SS, 359.1 ps at TT and
+274.5 ps at FF (R20). Timing assumes 33 ps of setup and 8 ps of hold
+uncertainty on both clocks, with a derate of 0.95 early and 1.05 late.
+
+Port budgets and constraints
+----------------------------
+
+Each port's budget is the part of the cycle used outside the block. It is
+counted from the mean clock arrival at the top's own registers, not from the
+clock pin. The block keeps the rest of the period less the 33 ps uncertainty.
+Every minimum delay is 0, so inputs may change right at the mean arrival and
+the outputs may change from it. Every input is assumed to be driven by a
+BUFx2_ASAP7_75t_R and every output to drive 5 fF.
+
+=================================  =====  ========  =========  ======  ===========
+ports                              edge   clock     input      output  left inside
+=================================  =====  ========  =========  ======  ===========
+``grp_*`` inputs, ``grp_ready``    north  ``clk``   450        450     628
+``alloc_preg``                     north  ``clk``   500                578
+``restore_*``, ``commit_*``        west   ``clk``   610                468
+``dsp_*``                          south  ``clk``              450     628
+``rob_*``                          south  ``clk``              560     518
+``apb_*``                          west   ``pclk``  5,000      5,000   4,967
+``scan_in``, ``scan_out`` 0 to 18  east   ``clk``   30%        30%     70% less 33
+``scan_en``, ``test_mode``         east   ``clk``   30%                70% less 33
+``scan_in``, ``scan_out`` 19       east   ``pclk``  3,000      3,000   6,967
+``rst_n``, ``presetn``             west   none      1,000 max
+=================================  =====  ========  =========  ======  ===========
+
+Times are in ps. The scan budgets are 30% of the period of the mode, 333 ps
+in functional mode and 3 ns in shift. The two resets have no budget, only
+the bound into their synchronizers, so they can come from any clock domain.
+Paths between ``clk`` and ``pclk`` lie wholly inside the block and are
+bounded to 1,000 ps by its own constraints.
+
+The constraints come in three forms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - use
+   * - ``constraints/rat_top.sdc`` with ``SIGNOFF_MODE=func`` or ``shift``
+     - the source, which sign-off reads. It sources the sign-off command's
+       ``sdc.tcl`` and finds the register nearest the mean arrival on the
+       routed database, so it needs the block's database with its clock
+       tree. Without ``SIGNOFF_MODE`` it gives the flow's own mode, in which
+       ``scan_en`` and ``test_mode`` are left free.
+   * - ``build/rat_top/views/rat_top_func.sdc`` and ``rat_top_shift.sdc``
+     - the same two modes written out flat, for timing the block's netlist
+       with its SPEF in the chip's sign-off. Input and output delays name a
+       register clock pin of the block as reference, so they apply to the
+       block's netlist only.
+   * - the Liberty models ``rat_top_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+     - the block as a cell in the chip's own timing, under the chip's
+       constraints
+
+The written SDC of each mode also carries the flow's multicycle paths from
+``scan_en`` and ``test_mode``. They have no effect there, since each mode
+holds both ports constant by case analysis. ``model.sdc`` in the same folder
+only serves to write the Liberty models.
+
+Resets and initialization
+-------------------------
+
+``rst_n`` resets the core and ``presetn`` the APB logic. Both are active low
+and asynchronous at the pins, and each can be asserted alone. Every flip-flop
+is a scan flip-flop without an asynchronous reset, so a reset acts
+synchronously and the clocks must run while it is low. Three reset
+synchronizers of three flip-flops each take ``rst_n`` into ``clk``,
+``presetn`` into ``pclk`` and ``presetn`` into ``clk`` for the core side of
+the APB read. Ready outputs drop one edge before the logic behind them takes
+the reset. The edge counts below are given exactly in the Interface of the
+register alias table, section Reset and initialization, and the
+implementation in the Specification of the register alias table, section
+Reset and initialization.
+
+A core reset pulls ``grp_ready`` low two edges after ``rst_n`` is first
+sampled low, cancels the groups in flight, releases every checkpoint and
+clears the error flags. It is applied while ``rst_n`` stays low. When
+``rst_n`` rises, the core leaves reset three edges later and writes the
+initial mapping (architectural register r to physical register r) in at most
+16 cycles, 11 at 64 entries. ``grp_ready`` is high at the latest 20 edges
+after ``rst_n`` is first sampled high. The first group is accepted at the
+first edge with ``grp_ready`` high. A restore or commit is ignored during
+the reset and refused during the initialization, where it sets its error
+flag. An APB read during the reset or the initialization completes with
+``apb_pslverr`` and data 0. No minimum pulse width is specified, and the
+testbench's core resets include pulses of 2 to 30 edges.
+
+After initialization ``grp_ready`` depends on the checkpoints alone. It is
+low two edges after more than six checkpoints are live, so the power-virus
+workload never stalls (Interface of the register alias table, section
+Accepting groups). Decode must hold a group while ``grp_ready`` is low.
+
+An APB reset holds ``apb_pready`` low while the APB logic is in reset and
+abandons a transfer that was in progress without completing it. The table
+keeps renaming. The first transfer after ``presetn`` rises completes
+normally.
+
+In ``test_mode`` the synchronizers are bypassed and every reset comes
+straight from its pin.
+
+APB registers
+-------------
+
+The port is read-only. Writes complete with ``apb_pslverr`` and have no
+effect, and address bits 1 and 0 are ignored. A read crosses to ``clk`` and
+back, which the specification estimates at three to four ``pclk`` cycles
+(Specification of the register alias table, section The APB crossing). The
+full map, with the bits of each word, is in the Interface of the register
+alias table, section APB port.
+
+============  ============  ================================================
+address       register      contents
+============  ============  ================================================
+0x000 + 4*p   ``ENTRY[p]``  valid, current and tag of physical register p
+0xFF0         ``CKPT``      live checkpoints and the oldest live identifier
+0xFF4         ``ERROR``     sticky bad-restore and bad-commit flags
+0xFF8         ``CONFIG``    ``ENTRIES`` (64)
+============  ============  ================================================
+
+Any other address completes with ``apb_pslverr``.
+
+Scan
+----
+
+The block has full scan with 20 chains, all passing through its own ports.
+``scan_en`` shifts the chains and opens every clock gate, and ``test_mode``
+bypasses the reset synchronizers. Both are low in functional operation and
+high in shift, when every clock runs at 10 ns (100 MHz). No chain mixes the
+two clocks. The numbering is given in the Interface of the register alias
+table, section Ports.
+
+The kit's scan flip-flop has only an inverting output, so the data is
+inverted at every flip-flop. A chain with an odd number of flip-flops returns
+its pattern inverted (Interface of the register alias table, section Test
+modes). Lengths were counted from ``build/rat_top/scan_chains.txt`` and
+``build/rat_bank/scan_chains.txt``, which also give the order of every chain.
+
+=========================  ====================  ========  ======  ========
+chains (R20)               through               clock     length  out
+=========================  ====================  ========  ======  ========
+0, 2, 4, ..., 14 (2b)      bank b, first chain   ``clk``   716     true
+1, 3, 5, ..., 15 (2b+1)    bank b, second chain  ``clk``   717     inverted
+16 and 17                  the top               ``clk``   369     inverted
+18                         the top               ``clk``   370     true
+19                         the top               ``pclk``  26      true
+=========================  ====================  ========  ======  ========
+
+The block holds 12,598 scan flip-flops, 1,433 in each tile and 1,134 in the
+top. A full load takes 717 shift cycles, 7.2 us at 100 MHz. The project's shift simulation
+(``scripts/scan_shift.py``) shifted every chain of R20's netlist with the
+inversion at every flip-flop and found no flip-flop off a chain. It ran no
+capture cycle and no timing, and no test patterns are part of the hand-off.
+
+Hand-off files
+--------------
+
+``make handoff`` gathers the hand-off from one build folder after ``make
+signoff`` into ``build/handoff/``:
+
+* the GDS of both levels;
+* the tile's abstract LEF and its Liberty at SS, TT and FF, which are needed
+  wherever the top's netlist is read, since it instantiates ``rat_bank``
+  eight times;
+* the top's abstract LEF and Liberty at the same corners;
+* the netlists of both levels;
+* SPEF for every corner;
+* the constraints of each mode;
+* the IR maps and the drop at every instance;
+* the sign-off ``report.json`` of each level;
+* a manifest with a checksum of every file, the stage that made it and the
+  commit.
+
+From a clean checkout, ``make signoff`` and then ``make handoff`` rebuild all
+of it. ``make signoff`` took 6 h 5 min from an empty build on 15 cores in R20
+(``NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3``).
+
+What is open
+------------
+
+The design is not signed off. R20 gave SIGNOFF PASS for the tile and the top
+in both modes, and flat timing of the whole hierarchy passed, but one of the
+project's own checks still fails. R20 ran sign-off without ``--release`` and
+did not compare its figures with the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 10 26
+
+   * - item
+     - figure
+     - run
+     - recorded in
+   * - registers on the top's port paths within 30 ps of the mean clock
+       arrival
+     - 43.9 ps at SS against the specification's 30 ps
+       (``u_output_stage.leave_valid`` at 551.2 ps against a mean of 507.3
+       ps); sign-off's own bound of 55.6 ps passes
+     - R20
+     - ``signoff/pending`` (``top_port_skew``)
+   * - ``max_clock_tree_path`` of ``clk`` in the top's FF model
+     - 139.5 ps against a minimum of 218.1 ps
+     - R20
+     - not in ``signoff/pending``
+   * - scan capture
+     - not simulated
+     - R20
+     - the shift simulation's log
+
+The port budgets above were met at every corner of R20's sign-off, which
+counts them from the mean. The miss is against the specification's rule for
+placing port registers, which the budget arithmetic assumes. After the ECO
+of R20, 23 registers lay more than 27 ps from the mean. The miss has stayed
+open through four runs (R13, R15, R18 and R20).
