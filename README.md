@@ -99,7 +99,7 @@ the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3 with pytest
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures |
 
 The project's own checks cover what `signoff` does not: the floorplan and
