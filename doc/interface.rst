@@ -290,7 +290,11 @@ the initialization completes with ``apb_pslverr``.
 An APB reset alone leaves the table and the pipeline running. ``apb_pready``
 is low while the APB logic is in reset, and a transfer in progress when
 ``presetn`` falls is abandoned without completing. The first transfer after
-``presetn`` rises completes normally.
+``presetn`` rises completes normally. The figures are those of the core reset,
+in ``pclk`` edges: with e the first edge that samples ``presetn`` low,
+``apb_pready`` is loaded low at edge e+2 and the APB logic is in reset at
+edges e+3 and later while ``presetn`` stays low. It leaves reset at edge f+3,
+f being the first edge that samples ``presetn`` high.
 
 APB port
 --------
@@ -301,12 +305,17 @@ cycles (both high), and completes in the access cycle where ``apb_pready`` is
 high. ``apb_pready`` is high for exactly that one cycle. ``apb_prdata`` and
 ``apb_pslverr`` are valid in that cycle. ``apb_pslverr`` is also low while the
 APB logic is in reset and stays low until the first transfer after
-``presetn`` rises completes. Address bits 1 and 0 are ignored.
+``presetn`` rises completes. ``apb_prdata`` keeps the value of the last
+completed transfer until the next one completes, and neither reset changes
+it, except that a transfer abandoned by an APB reset may leave its data at
+an edge before the APB logic is in reset (before e+3, see Reset and
+initialization). It is undefined until the first transfer after power-up
+completes. Address bits 1 and 0 are ignored.
 
-Writes complete with ``apb_pslverr`` high and have no effect. Reads cross to
-the core clock and back, which takes a few cycles of each clock. A read
-completes with ``apb_pslverr`` high and data 0 when the core is in reset, is
-initializing, or the address maps to nothing.
+Writes complete with ``apb_pslverr`` high and ``apb_prdata`` 0, and have no
+effect. Reads cross to the core clock and back, which takes a few cycles of
+each clock. A read completes with ``apb_pslverr`` high and data 0 when the
+core is in reset, is initializing, or the address maps to nothing.
 
 ===============  =====================  ===================================================
 address          register               contents

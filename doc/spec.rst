@@ -748,7 +748,11 @@ line. The nine runs together must stay under 40 s.
    * - ``test=apb_reset``
      - ``presetn`` alone in mid-traffic and during a transfer, with a transfer
        in the first cycle after it ends. Every second reset follows a read of
-       an unmapped address, so that the reset must clear ``apb_pslverr``
+       an unmapped address, so that the reset must clear ``apb_pslverr``.
+       Then ``presetn`` pulses of 1 to 5 edges first sampled at each of
+       twelve ``pclk`` edges of a write, an unmapped read and a read whose
+       data differs from the last completion's, so that ``apb_prdata`` must
+       hold through the reset
    * - ``test=apb``
      - every register of the map, writes, unmapped addresses, ``CONFIG`` and
        index ``ENTRIES`` - 1 of every bank

@@ -252,3 +252,12 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - 1,115.6
+   * - R21 (r21_mutant_survivors.rst)
+     - both
+     - bench and mutants on the RTL, no layout; R20's survivor 93 at the top caught by ``test=apb_reset`` (20 of 20 in control), survivor 90 in the tile shown invisible at the top's ports and kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -437,6 +437,8 @@ module rat_tb;
   logic [11:0] apb_watch_addr = '0;
   apb_cand_t apb_cands[$];
   bit apb_last_err = 0;
+  logic [31:0] apb_held_data = '0;
+  bit apb_held_known = 0;
   bit apb_exact = 0;
   event apb_setup_event;
 
@@ -473,6 +475,8 @@ module rat_tb;
     if (apb_cur_write) begin
       if (!err)
         fail($sformatf("APB write to %h completed without apb_pslverr", apb_cur_addr));
+      if (data !== '0)
+        fail($sformatf("APB write to %h completed with apb_prdata %h", apb_cur_addr, data));
     end else begin
       if (apb_exact && apb_cands.size() != 1)
         fail($sformatf("APB read of %h: %0d possible answers with no traffic running", apb_cur_addr,
@@ -505,12 +509,17 @@ module rat_tb;
   endtask
 
   // One pclk edge: check pready against the transfer, then drive the coming edge
+  // With e the first edge that samples presetn low, pready may be seen high up to e+2 (it is loaded low at
+  // e+2), and pslverr and prdata may take an abandoned transfer's values up to e+3 (the APB logic is in
+  // reset from e+3).
   task automatic apb_step();
     int q = apb_edge + 1;
     bit ready = apb_pready;
     logic err = apb_pslverr;
     logic [31:0] data = apb_prdata;
     bit grace = q <= apb_reset_edge + 3;
+    bit ready_grace = q <= apb_reset_edge + 2;
+    bit completed = 0;
     real offset = 1.0 + 0.5 * real'(rng.below(5));
 
     if (presetn !== apb_rst_level)
@@ -525,6 +534,7 @@ module rat_tb;
         apb_reset_edge = q;
       apb_since_reset = 1;
       grace = q <= apb_reset_edge + 3;
+      ready_grace = q <= apb_reset_edge + 2;
       if (apb_phase == APB_SETUP || apb_phase == APB_ACCESS) begin
         apb_abandoned++;
         apb_watching = 0;
@@ -532,7 +542,7 @@ module rat_tb;
       end
       apb_phase = APB_IDLE;
       apb_drive(0, 0, 0, '0, '0);
-      if (ready && !grace)
+      if (ready && !ready_grace)
         fail("apb_pready high while presetn is low");
     end else if (apb_phase == APB_SETUP || apb_phase == APB_ACCESS) begin
       apb_phase = APB_ACCESS;
@@ -542,11 +552,12 @@ module rat_tb;
         if (apb_access_edges > apb_longest)
           apb_longest = apb_access_edges;
         apb_complete(err, data);
+        completed = 1;
         apb_phase = APB_DONE;
       end else if (apb_access_edges > APB_ACCESS_LIMIT)
         fail($sformatf("APB transfer to %h not completed after %0d pclk cycles", apb_cur_addr, APB_ACCESS_LIMIT));
     end else begin
-      if (ready && !grace)
+      if (ready && !ready_grace)
         fail("apb_pready high outside an access cycle");
       if (apb_queue_addr.size() > 0) begin
         apb_cur_write = apb_queue_write.pop_front();
@@ -569,6 +580,15 @@ module rat_tb;
     // pslverr from the APB reset to the first completion after it
     if (apb_since_reset && !ready && !grace && err !== 1'b0)
       fail($sformatf("apb_pslverr %b with no transfer completed since the APB reset", err));
+
+    // prdata from one completion to the next, through resets
+    if (completed || grace) begin
+      apb_held_data = data;
+      if (completed)
+        apb_held_known = 1;
+    end else if (apb_held_known && data !== apb_held_data)
+      fail($sformatf("apb_prdata %h where the last completion left %h, with no transfer completed since", data,
+                     apb_held_data));
 
     apb_last_level = apb_rst_level;
     apb_edge = q;
@@ -909,6 +929,36 @@ module rat_tb;
       if (k >= 2 && k < 4)
         expect_that(apb_abandoned > abandoned, "transfer not abandoned");
       step_edges(rng.below(30));
+    end
+
+    // presetn first sampled low at every pclk edge of a transfer, from its first access edge to well after it
+    // completes, for pulses of 1 to 5 edges. The transfer is a write (error response at once), a read of an
+    // unmapped address (error response after the crossing) or a read whose data differs from what the last
+    // completion left on apb_prdata, so that the reset meets responses with the error flag and data in
+    // every stage of forming, and apb_prdata must hold through it.
+    for (int k = 0; k < 36; k++) begin
+      int kind = k % 3;
+      int phase = k / 3;
+      int abandoned = apb_abandoned;
+      if (kind == 2)
+        apb_write(ADDR_CONFIG, 32'h0000_00FF);
+      else
+        apb_read(ADDR_CONFIG);
+      case (kind)
+        0: apb_post(1, ADDR_CKPT, 32'h0000_0011);
+        1: apb_post(0, 12'hFFC, '0);
+        default: apb_post(0, ADDR_CONFIG, '0);
+      endcase
+      @(apb_setup_event);
+      @(posedge pclk);
+      repeat (phase) @(posedge pclk);
+      apb_rst_level = 1'b0;
+      repeat (1 + k % 5) @(posedge pclk);
+      apb_rst_level = 1'b1;
+      apb_post(0, ADDR_CKPT, '0);
+      apb_wait_idle();
+      if (phase == 0)
+        expect_that(apb_abandoned > abandoned, "transfer not abandoned");
     end
 
     // rst_n pulses of 2 to 30 edges over every phase of a read
