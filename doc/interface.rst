@@ -239,7 +239,7 @@ restore and a checkpointing group at one edge    the group gets the restored ide
                                                  holds the restored mapping plus its own writes
 restore and a commit at one edge                 the commit acts first; a restore of the checkpoint it
                                                  released is refused
-restore of a checkpoint less than four edges old refused, bad-restore flag, nothing cancelled
+restore of a checkpoint under four edges old     refused, bad-restore flag, nothing cancelled
 two restores on consecutive edges, same id       the second is refused (the id was released, or was just
                                                  handed to a group that is too young)
 restore or commit with no checkpoint live        refused, the matching flag

@@ -1,5 +1,5 @@
 R03: first placement of the top, and scan enable in the flow's mode
-==================================================================
+===================================================================
 
 ``make top`` placed the top's own logic in the spine around eight tiles
 read from early views of the placed tile (abstract LEF and an SS timing

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Gathers what chip integration receives from one build folder after make signoff, with a manifest.
-
-Nothing is built: every expected file must already exist, and the script
-fails, naming each one that is missing, before it copies anything. It also
-fails if a file it hands off differs from the one that sign-off recorded as
-its input, or if the tile's abstract LEF covers a reserved M6 band.
-"""
+"""What chip integration receives, gathered from one build folder after make signoff, with a manifest."""
 import argparse
 import datetime
 import hashlib
@@ -121,9 +115,9 @@ def recorded_commit(report, flow):
             return report[key], f"report.json '{key}'"
         if isinstance(report["inputs"].get(key), str):
             return report["inputs"][key], f"report.json inputs '{key}'"
-    for name in ("commit", "COMMIT", "stamps/commit"):
-        if (flow / name).is_file():
-            return (flow / name).read_text().strip(), shown(flow / name)
+    for path in (flow / "commit", flow.parent / "commit"):
+        if path.is_file():
+            return path.read_text().strip(), shown(path)
     return None
 
 

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Per-rail maps of static IR drop at 1.25 times the power-virus power, from sign-off's ir/NET.voltage.csv.
-
-With --tile-signoff the top's map also shows every tile instance with its
-combined drop: the top's drop at the instance's supply pins plus the tile's
-own worst drop from the tile's sign-off run, held to the specification's
-limit for the whole drop."""
+"""Per-rail maps of static IR drop at 1.25 times the power-virus power, from sign-off's ir/NET.voltage.csv."""
 import argparse
 import csv
 import json
@@ -23,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SUPPLY_V = 0.7
 SCALE = 1.25
 # The specification's limit on the whole drop, tile and top together, at
-# SCALE times the power-virus power (doc/spec.rst, Power grid and IR drop)
+# SCALE times the power-virus power
 WHOLE_PCT = 3.0
 # The top's power of each tile instance and the tile's own power, at the
 # same workload, must agree this closely for their drops to add.
