@@ -110,6 +110,11 @@ BANK_M6_STRAP_PITCH := 13
 BANK_TOP_LAYER := M6
 BANK_SCAN_CHAINS := 2
 BANK_PLANNED_POWER_MW := 10
+# Placement's repair splits nets above this many loads. The restore select
+# (restore_id_q, restore_valid_q) reaches all 64 entries on one net of up to
+# 88 loads, which met its slew at global route and missed it by 2 ps once
+# extracted (R20), at the cost of an ECO round.
+BANK_MAX_FANOUT := 48
 
 BANK_ENV := DESIGN=$(BANK) OUT=$(BANK_OUT) REPORTS=$(BANK_OUT)/reports SDC=$(BANK_SDC) \
   CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) AREA_GROWTH=$(BANK_AREA_GROWTH) \
@@ -159,10 +164,10 @@ $(BANK_OUT)/4_1_global_place.odb: $(BANK_OUT)/stamps/global_place
 	$(call run,$(BANK_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/global_place.tcl,4_1_global_place)
 
 $(BANK_OUT)/stamps/place: FORCE $(BANK_OUT)/4_1_global_place.odb
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/place.tcl $(BANK_OUT)/4_1_global_place.odb $(BANK_SDC),$(BANK_ENV) $(OPENROAD_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/place.tcl $(BANK_OUT)/4_1_global_place.odb $(BANK_SDC),$(BANK_ENV) $(OPENROAD_SETTINGS) $(BANK_MAX_FANOUT))
 
 $(BANK_OUT)/4_place.odb: $(BANK_OUT)/stamps/place
-	$(call run,$(BANK_ENV) $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl,4_place)
+	$(call run,$(BANK_ENV) MAX_FANOUT=$(BANK_MAX_FANOUT) $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl,4_place)
 
 # Bank tile: clock tree to layout, views and sign-off
 
@@ -427,6 +432,12 @@ $(TOP_OUT)/4_place.odb: $(TOP_OUT)/stamps/place
 # (its clock tree path) and clocks the tiles that much earlier than the
 # top's own registers, with no flag.
 TOP_CTS_ARGS :=
+# The tree builder delays the top's free-running flip-flops by a chain of
+# buffers to meet its estimate of the gated branches and the tiles, and in
+# R20 they came out 35 to 45 ps after the mean (leave_valid, group_valid,
+# grp_ready). The tile's rule for removing delay buffers applies here too
+# (R23: 20 of 36 taken out).
+TOP_TRIM_DELAY_BUFFERS := 1
 # Clock wires longer than this get buffers after the tree (R09: 8 flops of
 # the top at 110 ps of clock slew at TT).
 TOP_CLOCK_MAX_WIRE_UM := 60
@@ -435,10 +446,12 @@ TOP_CLOCK_MAX_WIRE_UM := 60
 TOP_BLOCK_CLOCK_MAX_BUFFERS := 4
 TOP_BLOCK_CLOCK_MIN_PS := 10
 TOP_ROUTE_ADJUSTMENTS := M2-M7 0.25
-# Port registers further than this from the mean clock arrival at SS are
-# moved to other leaf nets of their branch in the ECO's first round
-# (flow/port_skew.tcl). In R13, 28 of 466 lay beyond the specification's
-# 30 ps, and one scan output register 60.4 ps early.
+# Port registers further than this from the mean clock arrival at SS: late
+# ones behind a cut clock wire get the cut hoisted one level up the tree in
+# the tree stage, and any left are moved to other leaf nets of their branch
+# in the ECO's first round (flow/port_skew.tcl). The tree and routing stages
+# report them. In R13, 28 of 466 lay beyond the specification's 30 ps, and
+# one scan output register 60.4 ps early.
 TOP_PORT_SKEW_ENV := PORT_SKEW_PS=27 PORT_SKEW_CLOCK=clk PORT_SKEW_CORNER=slow PORT_SKEW_REACH_UM=40 \
   PORT_SKEW_GAIN_PS=5 PORT_SKEW_LEAF_REGISTERS=40 PORT_SKEW_NET_MOVES=4 \
   PORT_SKEW_SKIP="clk pclk rst_n presetn scan_en test_mode apb_*"
@@ -448,21 +461,30 @@ TOP_PORT_SKEW_ENV := PORT_SKEW_PS=27 PORT_SKEW_CLOCK=clk PORT_SKEW_CORNER=slow P
 # +3.6 ps alone). The ECO repairs the top's hold to this margin (R18: 453
 # hold buffers, +10.4 ps at FF alone and +4.2 ps flat).
 TOP_ECO_HOLD_MARGIN_PS := 14
+# That margin is met where hold repair needs no new routing: in the tree
+# stage, and on the global routes with room for what detailed routing and
+# extraction take away. In R20 the tree and global route kept 6 and 10 ps,
+# routing left hold at -0.3 ps (FF) and -18.9 ps (SS) with 182 endpoints
+# under 14 ps at FF, and the ECO put in 469 hold buffers over two rounds of
+# routing (3,774 s). With these margins R23's routing left 15 endpoints
+# under 14 ps at FF, and the ECO put in 14 hold buffers in one round.
+TOP_HOLD_MARGIN_PS := $(TOP_ECO_HOLD_MARGIN_PS)
+TOP_ROUTE_HOLD_MARGIN_PS := 24
 TOP_SIGNOFF_OUT := $(BUILD)/so/top-full
 
 TOP_LATE_ENV := $(TOP_ENV) SLOW_LIBS="$(SLOW_LIBS) $(TOP_BLOCK_LIBS)" FAST_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" \
   RCX_RULES=$(RCX_RULES) CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) \
   CTS_ARGS="$(TOP_CTS_ARGS)" CLOCK_MAX_WIRE_UM=$(TOP_CLOCK_MAX_WIRE_UM) BLOCK_CLOCK_FILE=$(TOP_BLOCK_CLOCK) \
-  BLOCK_CLOCK_MAX_BUFFERS=$(TOP_BLOCK_CLOCK_MAX_BUFFERS) BLOCK_CLOCK_MIN_PS=$(TOP_BLOCK_CLOCK_MIN_PS) TRIM_DELAY_BUFFERS=0 CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
-  ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
+  BLOCK_CLOCK_MAX_BUFFERS=$(TOP_BLOCK_CLOCK_MAX_BUFFERS) BLOCK_CLOCK_MIN_PS=$(TOP_BLOCK_CLOCK_MIN_PS) TRIM_DELAY_BUFFERS=$(TOP_TRIM_DELAY_BUFFERS) CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_SETUP_MARGIN_PS=$(ROUTE_SETUP_MARGIN_PS) \
+  ROUTE_HOLD_MARGIN_PS=$(TOP_ROUTE_HOLD_MARGIN_PS) ROUTE_DRV_MARGIN_PCT=$(ROUTE_DRV_MARGIN_PCT) \
   ROUTE_MIN_SLACK_PS=$(ROUTE_MIN_SLACK_PS) \
   ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) \
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" GDS_FILES="$(GDS_FILES)" \
   MACRO_LEFS="$(TOP_BLOCK_LEFS)" MACRO_GDS="$(TOP_BLOCK_GDS)" FLOW_HOME=$(FLOW_HOME)
 TOP_LATE_SETTINGS := $(TOP_ENV) $(TOP_OPENROAD_SETTINGS) $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)
-TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(TOP_CTS_ARGS) $(TOP_CLOCK_MAX_WIRE_UM) $(CTS_SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) \
+TOP_CTS_SETTINGS := $(TOP_LATE_SETTINGS) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(TOP_CTS_ARGS) $(TOP_TRIM_DELAY_BUFFERS) $(TOP_CLOCK_MAX_WIRE_UM) $(CTS_SETUP_MARGIN_PS) $(TOP_HOLD_MARGIN_PS) \
   $(TOP_BLOCK_CLOCK_MAX_BUFFERS) $(TOP_BLOCK_CLOCK_MIN_PS)
-TOP_ROUTE_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(ROUTE_HOLD_MARGIN_PS) \
+TOP_ROUTE_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(ROUTE_SETUP_MARGIN_PS) $(TOP_ROUTE_HOLD_MARGIN_PS) \
   $(ROUTE_DRV_MARGIN_PCT) $(ROUTE_MIN_SLACK_PS) $(TOP_ROUTE_ADJUSTMENTS)
 TOP_ECO_SETTINGS := $(TOP_LATE_SETTINGS) $(RCX_RULES) $(TOP_ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) \
   $(TOP_ROUTE_ADJUSTMENTS) $(TOP_PORT_SKEW_ENV)
@@ -477,17 +499,17 @@ top-final: $(TOP_OUT)/final.gds
 top-views: $(TOP_OUT)/views/$(TOP).lef
 
 $(TOP_OUT)/stamps/cts: FORCE $(TOP_OUT)/4_place.odb $(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_CLOCK)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/block_clock.tcl $(TOP_OUT)/4_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_CLOCK),$(TOP_CTS_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/block_clock.tcl $(FLOW_DIR)/port_skew.tcl $(TOP_OUT)/4_place.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_CLOCK),$(TOP_CTS_SETTINGS) $(TOP_PORT_SKEW_ENV))
 
 $(TOP_OUT)/5_cts.odb: $(TOP_OUT)/stamps/cts
-	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/cts.tcl,5_cts)
-	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/block_clock.tcl,5_1_block_clock)
+	$(call run,$(TOP_LATE_ENV) $(TOP_PORT_SKEW_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/cts.tcl,5_cts)
+	$(call run,$(TOP_LATE_ENV) $(TOP_PORT_SKEW_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/block_clock.tcl,5_1_block_clock)
 
 $(TOP_OUT)/stamps/route: FORCE $(TOP_OUT)/5_cts.odb
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/route.tcl $(TOP_OUT)/5_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ROUTE_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/port_skew.tcl $(TOP_OUT)/5_cts.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS),$(TOP_ROUTE_SETTINGS) $(TOP_PORT_SKEW_ENV))
 
 $(TOP_OUT)/6_route.odb: $(TOP_OUT)/stamps/route
-	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/route.tcl,6_route)
+	$(call run,$(TOP_LATE_ENV) $(TOP_PORT_SKEW_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/route.tcl,6_route)
 
 $(TOP_OUT)/6_route.spef: $(TOP_OUT)/6_route.odb ;
 
@@ -626,6 +648,8 @@ top-grid-trial: $(TOP_OUT)/final.odb
 # machine it had not finished the tile's routing after 100 minutes (R16).
 .PHONY: signoff own-checks
 signoff:
+	@mkdir -p $(BUILD)
+	git describe --always --dirty --abbrev=40 > $(BUILD)/commit
 	@failed=""; \
 	$(MAKE) bank-views || failed="$$failed tile"; \
 	$(MAKE) bank-signoff > $(BUILD)/bank-signoff.log 2>&1 & tile_signoff=$$!; \

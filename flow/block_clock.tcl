@@ -144,5 +144,12 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout c
   > $::env(REPORTS)/block_clock_hold.txt
 utl::info FLW 165 [format "After the blocks' clock buffers: setup %.1f ps, hold %.1f ps." \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  lassign [port_skew_measure $block $::env(PORT_SKEW_PS) $::env(REPORTS)/cts_port_registers.txt] \
+    port_worst port_worst_name port_over
+  utl::info FLW 181 [format "Port registers after the tree: worst %+.1f ps (%s), %d beyond %.1f ps." \
+    $port_worst $port_worst_name $port_over $::env(PORT_SKEW_PS)]
+}
 
 write_db $::env(OUT)/5_cts.odb

@@ -115,6 +115,17 @@ if {[info exists ::env(CLOCK_MAX_WIRE_UM)] && $::env(CLOCK_MAX_WIRE_UM) > 0} {
   estimate_parasitics -placement
 }
 
+# Late port registers on cut leaves
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  set hoisted [port_skew_hoist [ord::get_db_block] $::env(PORT_SKEW_PS)]
+  utl::info FLW 187 "$hoisted cut clock wires hoisted for late port registers."
+  if {$hoisted > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Port budgets
 # The SDC counts the port delays from the registers' mean clock arrival
 # once the tree is built, so it is read again before any repair.
@@ -147,6 +158,13 @@ write_db $::env(OUT)/5_cts.odb
 
 # Timing reports
 set reports $::env(REPORTS)
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  lassign [port_skew_measure [ord::get_db_block] $::env(PORT_SKEW_PS) $reports/cts_port_registers.txt] \
+    port_worst port_worst_name port_over
+  utl::info FLW 181 [format "Port registers after the tree: worst %+.1f ps (%s), %d beyond %.1f ps." \
+    $port_worst $port_worst_name $port_over $::env(PORT_SKEW_PS)]
+}
 set file [open $reports/cts_skew.txt w]
 puts $file $skew
 close $file

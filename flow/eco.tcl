@@ -249,17 +249,93 @@ if {$final_swap} {
 }
 swap_faster_drivers $reports/eco_electrical.txt
 
+# Delay buffers taken out after routing
+# The tree stage balances the free-running registers against the gated
+# branches on estimated clock wires, and the routed tree of R23 put the
+# free-running ones 17 ps later against the gated ones than the estimate
+# did. Where port registers are still later than the limit, the delay
+# buffer nearest above the latest of them is taken out in the ECO's first
+# round, if every port register behind it then stays within the limit.
+proc ps_clock_path {register} {
+  set path {}
+  set net [[$register findITerm CLK] getNet]
+  while {1} {
+    set driver [ps_driver $net]
+    if {$driver == "" || ![ps_is_buffer $driver] || [ps_input_net $driver] == ""} {
+      return $path
+    }
+    lappend path $driver
+    set net [ps_input_net $driver]
+  }
+}
+
+# A planned removal: {buffer delay registers}, or an empty list
+proc port_skew_trim_plan {block limit} {
+  lassign [ps_latencies $::env(PORT_SKEW_CLOCK) $::env(PORT_SKEW_CORNER)] latencies mean
+  set offsets [dict create]
+  set late ""
+  set late_offset $limit
+  foreach register [ps_port_registers $block] {
+    set pin [ps_name "[$register getName]/CLK"]
+    if {![dict exists $latencies $pin]} {
+      continue
+    }
+    set offset [expr {[dict get $latencies $pin] - $mean}]
+    dict set offsets $register $offset
+    if {$offset > $late_offset} {
+      set late $register
+      set late_offset $offset
+    }
+  }
+  if {$late == ""} {
+    return {}
+  }
+  set buffer ""
+  foreach inst [ps_clock_path $late] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      set buffer $inst
+      break
+    }
+  }
+  if {$buffer == ""} {
+    utl::info FLW 189 [format "Port register %s at %+.1f ps has no delay buffer above it." \
+      [ps_name [$late getName]] $late_offset]
+    return {}
+  }
+  set name [$buffer getName]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set behind {}
+  dict for {register offset} $offsets {
+    if {$buffer in [ps_clock_path $register]} {
+      if {$offset - $delay < -$limit} {
+        utl::info FLW 190 [format "Taking out %s (%.1f ps) would put %s at %+.1f ps; kept." \
+          $name $delay [ps_name [$register getName]] [expr {$offset - $delay}]]
+        return {}
+      }
+      lappend behind $register
+    }
+  }
+  return [list $name $delay $behind]
+}
+
 # Port registers
 # Where a limit is set, port registers further than it from the mean clock
-# arrival are moved to other leaf nets of their branch in the first round
+# arrival are moved to other leaf nets of their branch in the first round,
+# and a delay buffer above the latest of them may be taken out
 # (flow/port_skew.tcl).
 set port_moves {}
+set port_trim {}
 set port_limit 0
 if {[info exists ::env(PORT_SKEW_PS)] && $::env(PORT_SKEW_PS) > 0} {
   source $::env(FLOW_DIR)/port_skew.tcl
   set port_limit $::env(PORT_SKEW_PS)
   lassign [port_skew_measure $block $port_limit $reports/eco_port_registers_before.txt] worst worst_name over
   set port_moves [port_skew_plan $block $port_limit]
+  set port_trim [port_skew_trim_plan $block $port_limit]
+  if {[llength $port_trim] > 0} {
+    set behind [lmap register [lindex $port_trim 2] {$register getName}]
+    set port_moves [lmap move $port_moves {expr {[lindex $move 0] in $behind ? [continue] : $move}}]
+  }
   utl::info FLW 174 [format "Port registers before the ECO: %d further than %.1f ps, the worst %s at %+.1f ps; %d moves planned." \
     $over $port_limit $worst_name $worst [llength $port_moves]]
 }
@@ -275,6 +351,9 @@ set misses [remaining_misses $hold_margin]
 if {[llength $port_moves] > 0} {
   lappend misses "[llength $port_moves] port registers to move"
 }
+if {[llength $port_trim] > 0} {
+  lappend misses "a delay buffer to take out"
+}
 while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   utl::info FLW 131 "ECO round $rounds for [join $misses {, }]."
@@ -284,6 +363,13 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
     dict set footprints [$inst getName] [regsub {_[^_]+$} [[$inst getMaster] getName] {}]
   }
 
+  if {$rounds == 1 && [llength $port_trim] > 0} {
+    lassign $port_trim name delay behind
+    remove_buffers $name
+    utl::info FLW 188 [format "Delay buffer %s (%.1f ps) taken out above %d port registers." \
+      $name $delay [llength $behind]]
+    read_port_budgets
+  }
   if {$rounds == 1 && [llength $port_moves] > 0} {
     port_skew_apply $block $port_moves
     read_port_budgets
@@ -332,11 +418,23 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
 
   # A round that changed no net would only run the router again over the
   # whole level (R17: a 25 minute pass), and the next round would change
-  # nothing either.
-  if {$rerouted == 0} {
+  # nothing either. The incremental global route can still drop the wires
+  # of the nets that the round before routed (R22: 16 tile nets), so such a
+  # round ends here only if every net has its wires.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] == "NULL"} {
+      incr unwired
+    }
+  }
+  if {$rerouted == 0 && $unwired == 0} {
     utl::info FLW 177 "ECO round $rounds changed no net; the rounds end with [join $misses {, }]."
     write_db $::env(OUT)/7_eco.odb
     break
+  }
+  if {$unwired > 0} {
+    utl::info FLW 178 "ECO round $rounds: $unwired nets have no wires and are routed again."
   }
 
   # The router can stop on a pin without an access point (DRT-1231), on a

@@ -312,6 +312,164 @@ dict for {channel names} $east {
     {M4 M6} $strap_bands
 }
 
+# Port registers beside their pins
+# A north or south pin's own flip-flop (the one that an input feeds, or that
+# drives an output, through repeaters at most) is placed in the spine's rows
+# next to the pin and fixed before global placement. Left to the placer, the
+# output flip-flops sat 80 to 160 um from their pins in R20, so the output
+# gate's clock branch spanned 160 um of the spine, and the buffers that cut
+# its long wires put its leaves 80 ps apart.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc pin_register {bterm} {
+  set net [$bterm getNet]
+  while {$net != "NULL"} {
+    set next ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[$bterm getIoType] == "INPUT"} {
+      if {[llength $loads] != 1} {
+        return ""
+      }
+      set iterm [lindex $loads 0]
+    } elseif {[info exists driver]} {
+      set iterm $driver
+      unset driver
+    } else {
+      return ""
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    foreach other [$inst getITerms] {
+      if {[$other getNet] == "NULL" || [$other getNet] == $net} {
+        continue
+      }
+      if {([$bterm getIoType] == "INPUT" && [$other isOutputSignal])
+          || ([$bterm getIoType] != "INPUT" && [$other isInputSignal])} {
+        set next [$other getNet]
+      }
+    }
+    if {$next == ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Free places of a row, as site-aligned x positions for a cell of the width
+proc row_slots {block row width pitch low high} {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]} {
+      lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+  set slots {}
+  set x [expr {[$box xMin] + int(ceil(double($low - [$box xMin]) / $site)) * $site}]
+  while {$x + $width <= min($high, [$box xMax])} {
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend slots $x
+      set x [expr {$x + $pitch}]
+    } else {
+      set x [expr {$x + $site}]
+    }
+  }
+  return $slots
+}
+
+set spine_low_dbu [expr {round($spine_x * $dbu)}]
+set spine_high_dbu [expr {round($spine_right * $dbu)}]
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $spine_high_dbu && [$box xMax] > $spine_low_dbu} {
+    lappend spine_rows [list [$box yMin] $row]
+  }
+}
+set spine_rows [lsort -integer -index 0 $spine_rows]
+set die [$block getDieArea]
+set fixed_registers 0
+foreach edge {south north} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {($edge == "south" && [$box yMin] != [$die yMin]) || ($edge == "north" && [$box yMax] != [$die yMax])} {
+      continue
+    }
+    set register [pin_register $bterm]
+    if {$register != ""} {
+      lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] $register]
+    }
+  }
+  set registers [lsort -integer -index 0 [lsort -unique -index 1 $registers]]
+  if {[llength $registers] == 0} {
+    error "no port register found for the $edge pins"
+  }
+
+  # Columns follow the pins from west to east, each filled from the edge
+  # inwards, so that a register lies as close to its pin as its neighbours
+  # allow. Half a flip-flop's width between neighbours keeps room for the
+  # port repeaters and the clock leaves among them.
+  set width [[[lindex $registers 0 1] getMaster] getWidth]
+  set site [[[lindex $spine_rows 0 1] getSite] getWidth]
+  set pitch [expr {($width * 3 / 2 + $site - 1) / $site * $site}]
+  set rows [expr {$edge == "south" ? $spine_rows : [lreverse $spine_rows]}]
+  set depth 0
+  set slots {}
+  while {[llength $slots] < [llength $registers]} {
+    incr depth
+    if {$depth > [llength $rows]} {
+      error "the spine's rows hold no room for the $edge port registers"
+    }
+    set row [lindex $rows [expr {$depth - 1}] 1]
+    foreach x [row_slots $block $row $width $pitch $spine_low_dbu $spine_high_dbu] {
+      lappend slots [list $x $depth $row]
+    }
+  }
+  set slots [lsort -integer -index 0 [lsort -integer -index 1 $slots]]
+  foreach slot [lrange $slots 0 [expr {[llength $registers] - 1}]] entry $registers {
+    lassign $slot x slot_depth row
+    set register [lindex $entry 1]
+    $register setOrient [$row getOrient]
+    $register setLocation $x [[$row getBBox] yMin]
+    $register setPlacementStatus FIRM
+    incr fixed_registers
+  }
+  utl::info FLW 180 [format "%d %s port registers fixed in %d rows beside their pins." \
+    [llength $registers] $edge $depth]
+}
+
 # Reports
 set spine_area 0.0
 foreach row [$block getRows] {

@@ -12,6 +12,9 @@ estimate_parasitics -placement
 
 # Repair
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 

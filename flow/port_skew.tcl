@@ -272,3 +272,84 @@ proc port_skew_apply {block moves} {
       $name $from $net_name $offset $expected]
   }
 }
+
+# Cut leaves hoisted in the tree stage
+# The buffers that cut a long clock wire after the tree delay the registers
+# behind them. A port register later than the limit whose clock path runs
+# through such a chain gets the chain's first buffer moved from its tree
+# buffer's output to that buffer's input, one level up the tree, where the
+# clock arrives a buffer's delay earlier. A move is kept only where the
+# register gains at least PORT_SKEW_GAIN_PS; otherwise it is undone and the
+# step ends.
+proc ps_is_cut_buffer {inst} {
+  return [regexp {^(wire|max_length)\d+$} [$inst getName]]
+}
+
+proc port_skew_offset {register} {
+  lassign [ps_latencies $::env(PORT_SKEW_CLOCK) $::env(PORT_SKEW_CORNER)] latencies mean
+  set pin [ps_name "[$register getName]/CLK"]
+  if {![dict exists $latencies $pin]} {
+    error "port_skew: no clock latency at $pin"
+  }
+  return [expr {[dict get $latencies $pin] - $mean}]
+}
+
+proc port_skew_hoist {block limit} {
+  set hoisted 0
+  while {1} {
+    lassign [ps_latencies $::env(PORT_SKEW_CLOCK) $::env(PORT_SKEW_CORNER)] latencies mean
+    set late ""
+    set late_offset $limit
+    foreach register [ps_port_registers $block] {
+      set pin [ps_name "[$register getName]/CLK"]
+      if {[dict exists $latencies $pin] && [dict get $latencies $pin] - $mean > $late_offset} {
+        set late $register
+        set late_offset [expr {[dict get $latencies $pin] - $mean}]
+      }
+    }
+    if {$late == ""} {
+      break
+    }
+
+    # The first buffer of the chain nearest the register
+    set cut ""
+    set net [[$late findITerm CLK] getNet]
+    while {1} {
+      set driver [ps_driver $net]
+      if {$driver == "" || ![ps_is_buffer $driver] || [ps_input_net $driver] == ""} {
+        break
+      }
+      if {[ps_is_cut_buffer $driver]} {
+        set cut $driver
+      } elseif {$cut != ""} {
+        break
+      }
+      set net [ps_input_net $driver]
+    }
+    set tree [expr {$cut == "" ? "" : [ps_driver [ps_input_net $cut]]}]
+    if {$tree == "" || ![ps_is_buffer $tree] || [ps_input_net $tree] == ""} {
+      utl::info FLW 185 [format "Port register %s at %+.1f ps has no cut clock wire to hoist." \
+        [ps_name [$late getName]] $late_offset]
+      break
+    }
+
+    set input [$cut findITerm A]
+    set from [$input getNet]
+    $input disconnect
+    $input connect [ps_input_net $tree]
+    estimate_parasitics -placement
+    set offset [port_skew_offset $late]
+    if {$late_offset - $offset < $::env(PORT_SKEW_GAIN_PS)} {
+      $input disconnect
+      $input connect $from
+      estimate_parasitics -placement
+      utl::info FLW 186 [format "Hoisting %s gains %s too little (%+.1f to %+.1f ps); undone." \
+        [$cut getName] [ps_name [$late getName]] $late_offset $offset]
+      break
+    }
+    utl::info FLW 184 [format "Cut clock wire %s hoisted above %s: %s from %+.1f to %+.1f ps." \
+      [$cut getName] [$tree getName] [ps_name [$late getName]] $late_offset $offset]
+    incr hoisted
+  }
+  return $hoisted
+}

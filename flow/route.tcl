@@ -65,6 +65,13 @@ estimate_parasitics -global_routing
 
 set global_setup [sta::worst_slack -max -corner slow]
 set global_hold [sta::worst_slack -min -corner fast]
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/port_skew.tcl
+  lassign [port_skew_measure [ord::get_db_block] $::env(PORT_SKEW_PS) $reports/route_global_port_registers.txt] \
+    port_worst port_worst_name port_over
+  utl::info FLW 182 [format "Port registers on the global routes: worst %+.1f ps (%s), %d beyond %.1f ps." \
+    $port_worst $port_worst_name $port_over $::env(PORT_SKEW_PS)]
+}
 if {$global_setup < $::env(ROUTE_MIN_SLACK_PS)} {
   write_db $::env(OUT)/6_route_global.odb
   error [format "setup slack at global route is %.1f ps, too far from met to start detailed routing" $global_setup]
@@ -106,6 +113,12 @@ read_spef -corner slow $::env(OUT)/6_route.spef
 read_spef -corner fast $::env(OUT)/6_route.spef
 
 # Timing reports
+if {[info exists ::env(PORT_SKEW_PS)]} {
+  lassign [port_skew_measure [ord::get_db_block] $::env(PORT_SKEW_PS) $reports/route_port_registers.txt] \
+    port_worst port_worst_name port_over
+  utl::info FLW 183 [format "Port registers after routing: worst %+.1f ps (%s), %d beyond %.1f ps." \
+    $port_worst $port_worst_name $port_over $::env(PORT_SKEW_PS)]
+}
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/route_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.txt
