@@ -401,5 +401,10 @@ did not compare its figures with the locked limits.
 The port budgets above were met at every corner of R20's sign-off, which
 counts them from the mean. The miss is against the specification's rule for
 placing port registers, which the budget arithmetic assumes. After the ECO
-of R20, 23 registers lay more than 27 ps from the mean. The miss has stayed
-open through four runs (R13, R15, R18 and R20).
+of R20, 23 registers lay more than 27 ps from the mean. The miss stayed
+open through four runs (R13, R15, R18 and R20). A trial of the top alone on
+R20's tile (R23) fixes the port flip-flops beside their pins and balances
+the tree in the tree stage, and its sign-off read 20.6 ps. That trial also
+clocks the tiles later against the top's own registers (41.9 ps at SS in
+flat timing), which flat timing passed. The next release build carries
+both.

@@ -423,33 +423,61 @@ before the top's own at SS and 5.2 ps at FF, and in R20's 3.3 ps at SS and
 0.2 ps at FF.
 
 At the top the tree stage cuts clock wires longer than 60 um with buffers
-after the tree is built, and some leaf nets of a gated branch then arrive
-about 40 ps later than others of the same branch. In R13, 28 of the 466
-registers on the top's port paths lay more than 30 ps from the mean clock
-arrival at SS, among them the scan output register
-``u_result_pipe.merged_lookup[113]`` at -60.4 ps. The ECO stage therefore
-measures each port register's clock latency on the routed database's
-extraction, at SS and as sign-off's constraints helper defines it, for the
-registers that the timer finds on paths from each input port and to each
-output port (469 at the top), and moves a
-register further than 27 ps from the mean onto another leaf net of the same
-branch (the same clock gate, through buffers only) within 40 um, whose
-registers arrive closest to the mean. A net takes at most four such
-registers. The round's routing and extraction follow, and the stage reports
-the port registers before and after (``eco_port_registers*.txt``). The move
-never crosses a clock gate, so no register changes its enable. In R14 it
-moved 60 registers, and sign-off read the worst port register 53.1 ps from
-the mean at SS (60.4 ps in R13): u_checkpoint_control.restore_valid_q,
-which the step then missed because it followed a port through repeaters
-only and that register sits behind logic. With the registers taken from
-the timer, R18's worst port register lay 35.9 ps from the mean.
+after the tree is built, and the registers behind a cut wire arrive later
+than the rest of their branch. Up to R20 the placer also pulled the output
+flip-flops 80 to 160 um away from their pins, toward the merge logic, so
+that the output stage's gated branch spanned half the spine and its leaves
+came out 80 ps apart. In R13, 28 of the 466 registers on the top's port
+paths lay more than 30 ps from the mean clock arrival at SS, and four runs
+(R13, R15, R18, R20) missed the limit with moves of port registers between
+leaf nets after routing (43.9 ps at best, in R20).
+
+Since R23 the top meets it in the tree stage, in three steps:
+
+* The port flip-flops are fixed beside their pins before placement (see
+  Floorplan), so each gated branch at either end of the spine is compact
+  and needs no cut wire. After R23's tree, 0 of 470 port registers lay more
+  than 27 ps from the mean, against 108 of 468 in R20 (placement
+  parasitics).
+* The tree builder delays the top's free-running flip-flops (the valid bits
+  and the checkpoint control, 74 of them) by a chain of buffers to meet its
+  estimate of the gated branches, and on R23's placement that estimate ran
+  450 ps long. The tile's rule for taking out delay buffers now applies at
+  the top too. It took out 20 of the 36.
+* A port register still later than 27 ps behind a cut clock wire has the cut
+  hoisted one level up its tree, so that the chain starts a buffer's delay
+  earlier. In R23 this moved ``u_output_stage.leave_ckpt_valid`` and
+  ``leave_valid``, at the south end of the free-running tree, from +51.7 ps
+  to +8.6 ps.
+
+The tree stage and the routing stage report the port registers
+(``cts_port_registers.txt``, ``route_global_port_registers.txt`` and
+``route_port_registers.txt``), each at SS and as sign-off's constraints
+helper defines the mean. Routing moves the free-running tree against the
+gated branches, since the tree is built on estimated clock wires: in R23
+the free-running port registers came out 17 ps later than at global route,
+three of them beyond 27 ps (``u_checkpoint_control.grp_ready`` at +38.5
+ps). The ECO stage therefore measures the port registers again on the
+routed database's extraction, and in its first round it takes out the
+delay buffer nearest above the latest port register, if every port register
+behind it then stays within 27 ps, and moves any port register still
+beyond 27 ps onto another leaf net of the same branch (the same clock gate,
+through buffers only) within 40 um whose registers arrive closest to the
+mean. A net takes at most four such registers, and no register changes its
+enable. The stage reports the port registers before and after
+(``eco_port_registers*.txt``).
 
 Flat timing takes the top's port budgets from the mean over every register,
-tiles included, and the tiles' registers still arrive a few ps before the
-top's own, so the top's input paths read worse there than at the top alone
-(R15: -3.2 ps of hold at FF flat, +3.6 ps alone). The top's ECO therefore
-repairs hold to 14 ps where the other stages keep 6 ps. In R18 that took
-453 hold buffers, and flat timing on the flow's extraction read +4.2 ps at FF.
+tiles included, so the top's port paths read differently there than at the
+top alone whenever the tiles' registers arrive away from the top's own
+(R15: -3.2 ps of hold at FF flat, +3.6 ps alone, with the tiles 13.5 ps
+early). The top therefore keeps 14 ps of hold margin where the tile keeps
+6 ps. Up to R20 only the ECO asked for it: the tree and the global routes
+kept 6 and 10 ps, routing left 182 endpoints under 14 ps at FF, and the ECO
+put in 469 hold buffers over two rounds of routing. Since R23 the tree stage
+keeps the 14 ps and the repair on the global routes 24 ps, where hold
+buffers cost no new routing. In R23 routing then left 15 endpoints under
+14 ps at FF, and the ECO put in 14 hold buffers in one round.
 
 Both levels have full scan, with one scan enable for each level. Each tile has
 two chains, which the top passes through its own ports. The top adds three
@@ -518,6 +546,18 @@ The die follows from the tiles (runs R03 and R20):
        with no standard cells
    * - spine
      - 24.19 um wide, full height
+
+Every functional output comes straight from a flip-flop next to its pin,
+and every functional input goes straight into one. The top's floorplan
+places these flip-flops itself, before global placement: each north or
+south pin's own flip-flop (the one that an input feeds, or that drives an
+output, through repeaters at most) is fixed in the spine's rows at the pin's
+end of the spine, in columns that follow the pins from west to east. The
+floorplan of R23 fixed 230 of them at the north end in 20 rows (5.4 um) and
+227 at the south end in 19 rows. Left to the placer, the output flip-flops
+sat 80 to 160 um from their pins in R20, since the placer pulled them toward
+the merge logic, and the output stage's clock gate then fed a branch that
+spanned 160 um of the spine (see Clocks, resets and scan below).
 
 The tile routes on M1 to M6 and keeps a third of its M6 tracks free for the
 top's buses, in horizontal bands of at most 8 um between its own M6 supply

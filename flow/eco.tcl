@@ -433,8 +433,8 @@ while {[llength $misses] > 0 && $rounds < $::env(ECO_ROUNDS)} {
     write_db $::env(OUT)/7_eco.odb
     break
   }
-  if {$unwired > 0} {
-    utl::info FLW 178 "ECO round $rounds: $unwired nets have no wires and are routed again."
+  if {$rerouted == 0} {
+    utl::info FLW 178 "ECO round $rounds changed no net, but $unwired nets have no wires and are routed again."
   }
 
   # The router can stop on a pin without an access point (DRT-1231), on a

@@ -21,7 +21,11 @@ FF, IR drops of 0.96% on VDD and 1.28% on VSS against its 1.8% share, and
 DRC and LVS clean. Flat timing of the whole hierarchy on sign-off's
 extraction passes in every mode and corner (hold +6.5 ps at FF). The top's
 port registers lie up to 43.9 ps from the mean clock arrival, which
-sign-off allows (55.6 ps) and the specification does not (30 ps).
+sign-off allows (55.6 ps) and the specification does not (30 ps). A trial
+of the top alone on R20's tile (R23), with its port flip-flops fixed beside
+their pins and the tree balanced in the tree stage, brought them to 20.6 ps
+and needed one ECO round with 14 hold buffers where R20's needed two with
+469. The release run that builds both levels with it has not been made.
 Every open item is in `signoff/pending`.
 
 ## Targets and results
@@ -37,11 +41,11 @@ Every open item is in `signoff/pending`.
 | tile utilization | 52% | 51.9% routed (51.4% in logic cells alone, taps and fill left out) | R20 |
 | channels | at most 10 um | 5.18 um tile to spine, 5.16 um between rows | R20 |
 | SLVT share | at most 35% per level | 1.2% tile, 0.7% top (routed) | R20 |
-| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 43.9 ps (u_output_stage.leave_valid), missed | R20 |
+| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 43.9 ps (u_output_stage.leave_valid), missed; top 20.6 ps on a trial of the top alone | R20; R23 |
 | M6 for top-level buses | one third of the tile's tracks | 438 of 1,299 tracks (34%) in six 4.67 um bands | R20 |
 | power under the power virus | none | tile 15.88 mW, whole block 135.9 mW at TT | R20 |
 | static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 0.96% VDD and 1.28% VSS (share 1.8%), at the virus power; whole drop 1.46% VDD and 1.83% VSS, 2.29% at 1.25 times it | R20 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (top's draw) | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control (R21); tile 30 of 30, 19 of 20 in control, one survivor that no port sequence shows (R20, R21) | `signoff --only mutants` |
 | coverage | 90% lines and branches | 100% lines, 96.7% branches | `signoff --only coverage` |
 
 Per-rail IR maps at 1.25 times the virus power are in `runs/`
@@ -68,8 +72,9 @@ levels. It takes about 20 minutes on 8 threads.
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
 views (`build/rat_bank/views`, `build/rat_top/views`), runs the sign-off of
 the tile and then of the top, and runs the project's own checks and the IR
-maps. A part that fails does not stop the others; the target fails at the
-end and names them. The tile's sign-off runs beside the top's flow, and
+maps. It records the checkout's commit in `build/commit`, which the
+hand-off's manifest names. A part that fails does not stop the others; the
+target fails at the end and names them. The tile's sign-off runs beside the top's flow, and
 the own checks run all at once. From an empty build the run took 6 h 5
 min with `NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3` on 15
 cores (R20): 3 h 12 min to the tile's views, 2 h 9 min for the top's
