@@ -110,11 +110,13 @@ BANK_M6_STRAP_PITCH := 13
 BANK_TOP_LAYER := M6
 BANK_SCAN_CHAINS := 2
 BANK_PLANNED_POWER_MW := 10
-# Placement's repair splits nets above this many loads. The restore select
-# (restore_id_q, restore_valid_q) reaches all 64 entries on one net of up to
-# 88 loads, which met its slew at global route and missed it by 2 ps once
-# extracted (R20), at the cost of an ECO round.
-BANK_MAX_FANOUT := 48
+# Placement's repair splits nets above this many loads when it is set. The
+# restore select reaches all 64 entries on one net of up to 88 loads, which
+# met its slew at global route and missed it by 2 ps once extracted (R20).
+# A bound of 48 (trial R22) moved the miss to a tag net of 36 loads, kept the
+# ECO's second round, and put the port registers 1.2 ps further out; its
+# sign-off was not seen. It is left unset, as in R20.
+BANK_MAX_FANOUT :=
 
 BANK_ENV := DESIGN=$(BANK) OUT=$(BANK_OUT) REPORTS=$(BANK_OUT)/reports SDC=$(BANK_SDC) \
   CORE_UTILIZATION=$(BANK_CORE_UTILIZATION) AREA_GROWTH=$(BANK_AREA_GROWTH) \

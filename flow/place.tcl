@@ -12,7 +12,7 @@ estimate_parasitics -placement
 
 # Repair
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
-if {[info exists ::env(MAX_FANOUT)]} {
+if {[info exists ::env(MAX_FANOUT)] && $::env(MAX_FANOUT) ne ""} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10

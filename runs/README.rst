@@ -261,3 +261,21 @@ corner. Area is the standard-cell area of the level's own cells.
      - n/a
      - n/a
      - n/a
+   * - R22 (r22_tile_fanout.rst)
+     - ``rat_bank``
+     - trial: fan-out bound of 48 in placement; restore select split, a tag net then over the slew limit (364.1 ps) and mended in the ECO's first round; a quiet second round left 16 nets without wires (fixed in the flow); sign-off not seen, the bound left out
+     - +8.4 (flow, after the ECO)
+     - 0
+     - +6.8 (flow, after the ECO)
+     - 0
+     - 0 (router)
+     - n/a (no sign-off)
+   * - R23 (r23_top_tree.rst)
+     - ``rat_top``
+     - trial on R20's tile: port flip-flops beside their pins, tree trimmed and cut leaves hoisted, hold margin kept before routing; port registers 20.6 ps, one ECO round with 14 hold buffers; all checks pass but ``record``
+     - +55.1
+     - 0
+     - +16.2 (FF), +40.6 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,162.7
