@@ -570,8 +570,10 @@ ci: ci-model ci-rtl ci-floorplan ci-early
 ci-model:
 	python3 -m pytest -q tests
 
+# The goals are left to make signoff, since the top's die-area goal needs its
+# layout, which CI does not build.
 ci-rtl:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,goals --out $(CI_OUT)/$(TOP)-rtl
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)-rtl
 	$(SIGNOFF) run signoff/$(BANK).toml --only lock,design,bench --out $(CI_OUT)/$(BANK)-rtl
 
 # The check must pass on the placed tile and fail on a wrong setting.
