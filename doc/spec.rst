@@ -465,7 +465,9 @@ beyond 27 ps onto another leaf net of the same branch (the same clock gate,
 through buffers only) within 40 um whose registers arrive closest to the
 mean. A net takes at most four such registers, and no register changes its
 enable. The stage reports the port registers before and after
-(``eco_port_registers*.txt``).
+(``eco_port_registers*.txt``). The release build R24 repeated R23 step for
+step, and its sign-off read 20.6 ps on ``clk`` (``u_input_stage.group_valid``
+early) and 22.8 ps on ``pclk``.
 
 Flat timing takes the top's port budgets from the mean over every register,
 tiles included, so the top's port paths read differently there than at the

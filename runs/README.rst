@@ -279,3 +279,21 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - 1,162.7
+   * - R24 (r24_release_run.rst)
+     - ``rat_bank``
+     - release run, one ``make signoff`` from an empty build with the locked limits beside it; R20's tile again, SIGNOFF PASS, release bars pass
+     - +6.4
+     - 0
+     - +6.5
+     - 0
+     - 0 (router); DRC passes
+     - 3,463
+   * - R24 (r24_release_run.rst)
+     - ``rat_top``
+     - the same run with R23's tree; SIGNOFF PASS, port registers 20.6 ps, every own check passes
+     - +55.1
+     - 0
+     - +16.2 (FF), +40.6 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,162.7

@@ -17,16 +17,16 @@ rat_bank,wire_length_um,308290
 rat_top,bench_groups_per_cycle,1
 rat_top,bench_latency_cycles,4
 rat_top,bench_stall_groups_per_cycle,0.997
-rat_top,cell_area_um2,1115.6
+rat_top,cell_area_um2,1162.71
 rat_top,core_area_um2,69816
 rat_top,die_area_um2,70854.6
 rat_top,excepted_endpoints,262
 rat_top,exceptions,10
-rat_top,hold_slack_ns,0.012952
+rat_top,hold_slack_ns,0.01617
 rat_top,max_delays_ns,1
 rat_top,period_ns,1.111
-rat_top,power_mw,135.907
-rat_top,setup_slack_ns,0.068028
+rat_top,power_mw,136.65
+rat_top,setup_slack_ns,0.055128
 rat_top,synth_cells,4712
 rat_top,timed_endpoints,8818
-rat_top,wire_length_um,339445
+rat_top,wire_length_um,350032

@@ -10,50 +10,47 @@ top's own logic (`rat_top`).
 
 <img src="runs/rat_top_final.png" width="160" alt="Routed top level: eight bank tiles beside the central spine">
 
-**Status: not signed off. Both levels give SIGNOFF PASS from one `make
-signoff` on a clean checkout, and the project's own checks miss only 30 ps
-at the top's port registers.** R20 rebuilt both levels from an empty build folder in one
-uninterrupted run and gave SIGNOFF PASS for `rat_bank` and `rat_top` in
-both modes. The tile is at 51.9% utilization (51.4% in logic cells alone)
-with setup +6.4 ps, hold +6.5 ps at FF, 21.0 ps at its port registers and
-IR drops of 0.50% and 0.55%. The top has setup +68.0 ps, hold +13.0 ps at
-FF, IR drops of 0.96% on VDD and 1.28% on VSS against its 1.8% share, and
-DRC and LVS clean. Flat timing of the whole hierarchy on sign-off's
-extraction passes in every mode and corner (hold +6.5 ps at FF). The top's
-port registers lie up to 43.9 ps from the mean clock arrival, which
-sign-off allows (55.6 ps) and the specification does not (30 ps). A trial
-of the top alone on R20's tile (R23), with its port flip-flops fixed beside
-their pins and the tree balanced in the tree stage, brought them to 20.6 ps
-and needed one ECO round with 14 hold buffers where R20's needed two with
-469. The release run that builds both levels with it has not been made.
-Every open item is in `signoff/pending`.
+**Release 1.0: signed off.** Release 1.0 comes from run R24, one `make
+signoff` of commit 7e7aca7 from an empty build folder with the locked limits
+compared. Both levels gave SIGNOFF PASS in both modes, `signoff run
+--release` passed at both levels, and every one of the
+project's own checks passed, flat timing of the whole hierarchy included.
+The tile is at 51.9% utilization with setup +6.4 ps, hold +6.5 ps at FF,
+21.0 ps at its port registers and IR drops of 0.50% and 0.55%. The top has
+setup +55.1 ps, hold +16.2 ps at FF, 20.6 ps at its port registers, IR drops
+of 1.14% on VDD and 1.28% on VSS against its 1.8% share, and DRC and LVS
+clean. At 1.25 times the power-virus power the whole drop is at most 2.29%
+against 3%. Nothing is open in `signoff/pending`. Scan capture is not
+simulated (only shift), and the other known limits are listed in the
+integration notes (`doc/integration.rst`, section What is open).
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +6.4 ps, top +68.0 ps (sign-off, extracted); flat +6.4 ps (inside a tile, sign-off's extraction) | R20 |
-| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +13.0 ps at FF, +23.8 ps at TT, +35.9 ps at SS; flat +6.5 ps at FF, +17.1 ps at TT, +28.5 ps at SS, +16.5 ps in shift mode | R20 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +6.4 ps, top +55.1 ps (sign-off, extracted); flat +6.4 ps (inside a tile, sign-off's extraction) | R24 |
+| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +16.2 ps at FF, +28.0 ps at TT, +40.6 ps at SS; flat +6.5 ps at FF, +17.1 ps at TT, +28.5 ps at SS, +16.5 ps in shift mode | R24 |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
-| tile size | about 26,000 cells | 24,665 synthesized, 26,548 routed | R01, R20 |
-| top's own logic | about 10,000 cells | 4,712 synthesized, 8,847 routed | R05, R20 |
-| tile utilization | 52% | 51.9% routed (51.4% in logic cells alone, taps and fill left out) | R20 |
-| channels | at most 10 um | 5.18 um tile to spine, 5.16 um between rows | R20 |
-| SLVT share | at most 35% per level | 1.2% tile, 0.7% top (routed) | R20 |
-| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 43.9 ps (u_output_stage.leave_valid), missed; top 20.6 ps on a trial of the top alone | R20; R23 |
-| M6 for top-level buses | one third of the tile's tracks | 438 of 1,299 tracks (34%) in six 4.67 um bands | R20 |
-| power under the power virus | none | tile 15.88 mW, whole block 135.9 mW at TT | R20 |
-| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 0.96% VDD and 1.28% VSS (share 1.8%), at the virus power; whole drop 1.46% VDD and 1.83% VSS, 2.29% at 1.25 times it | R20 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control (R21); tile 30 of 30, 19 of 20 in control, one survivor that no port sequence shows (R20, R21) | `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% lines, 96.7% branches | `signoff --only coverage` |
+| tile size | about 26,000 cells | 24,665 synthesized, 26,548 routed | R01, R24 |
+| top's own logic | about 10,000 cells | 4,712 synthesized, 9,624 routed | R05, R24 |
+| tile utilization | 52% | 51.9% routed (51.4% in logic cells alone, taps and fill left out) | R24 |
+| channels | at most 10 um | 5.18 um tile to spine, 5.16 um between rows | R24 |
+| SLVT share | at most 35% per level | 1.2% tile, 1.0% top (routed) | R24 |
+| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 20.6 ps on `clk` and 22.8 ps on `pclk` | R24 |
+| M6 for top-level buses | one third of the tile's tracks | 438 of 1,299 tracks (34%) in six 4.67 um bands | R24 |
+| die area | tile at most 6,898 um2, top at most 70,855 um2 | 6,897.6 um2 and 70,854.6 um2 | R24 |
+| power under the power virus | none | tile 15.88 mW, whole block 136.6 mW at TT | R24 |
+| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 1.14% VDD and 1.28% VSS (share 1.8%), at the virus power; whole drop 1.47% VDD and 1.83% VSS, 1.83% and 2.29% at 1.25 times it | R24 |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; tile 30 of 30, 19 of 20 in control, one survivor that no port sequence shows (R21) | R24, `signoff --only mutants` |
+| coverage | 90% lines and branches | 100% lines, 96.7% branches | R24, `signoff --only coverage` |
 
 Per-rail IR maps at 1.25 times the virus power are in `runs/`
 (`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
-`rat_top_VSS_ir.png`, from R20); the top's maps show its own cells, and
-each tile as the node at which the check reports it. The RTL is frozen
-with the die outline of 202.176 x 350.460 um (R20): from the signed-off
-release on, a change goes through the ECO route of the specification (Specification of
+`rat_top_VSS_ir.png`, from R24); the top's maps show its own cells, and
+each tile instance with its combined drop. The RTL is frozen
+with the die outline of 202.176 x 350.460 um (R20). From release 1.0 on, a
+change goes through the ECO route of the specification (Specification of
 the register alias table, section Verification plan).
 
 Run records are in `runs/` (`runs/README.rst` has the table of runs).
@@ -67,7 +64,8 @@ The test command, which CI runs, is
 It runs the reference model's tests, the testbench, mutants and coverage
 through `signoff` at both levels, the tile's flow through global placement,
 the floorplan and scan target check, and `signoff run --early` on both
-levels. It takes about 20 minutes on 8 threads.
+levels. The die-area goals need the layout, so `make signoff` judges the
+goals. On a clean clone on 15 cores CI took 292 s.
 
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
 views (`build/rat_bank/views`, `build/rat_top/views`), runs the sign-off of
@@ -75,10 +73,11 @@ the tile and then of the top, and runs the project's own checks and the IR
 maps. It records the checkout's commit in `build/commit`, which the
 hand-off's manifest names. A part that fails does not stop the others; the
 target fails at the end and names them. The tile's sign-off runs beside the top's flow, and
-the own checks run all at once. From an empty build the run took 6 h 5
-min with `NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3` on 15
-cores (R20): 3 h 12 min to the tile's views, 2 h 9 min for the top's
-flow, 36 min for the top's sign-off and 8 min for the own checks. Stages of each level can be run alone (`make
+the own checks run all at once. From an empty build the run took 1 h
+55 min with `NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3` on 15
+cores (R24): 61 min to the tile's views, 30 min for the top's flow, 14 min
+for the top's sign-off and 9 min for the own checks. The same run took 6 h
+5 min on the machine that ran R20. Stages of each level can be run alone (`make
 bank-route`, `make top-final`, and so on); a stage reruns only when the
 content of its inputs changes. `NUM_THREADS` (default 4) pins the thread
 count of the tile's stages and `TOP_THREADS` (default `NUM_THREADS`) that of
