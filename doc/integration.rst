@@ -10,18 +10,19 @@ The block has one supply (VDD and VSS, 0.7 V at TT), routes its signals up to
 M7 and carries only power on M8 and M9. Its abstract obstructs every layer
 from M1 to M9 over the whole outline, so nothing of the chip is routed across
 it. Views are given at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-0 C). The design is not signed off yet, and what is open is listed at the
-end of this note.
+0 C). The design is signed off by run R24, and what is still open is listed
+at the end of this note.
 
-Figures below come from run R20, the current build, unless another run is
-named. The design itself is described in the Specification of the register
-alias table and its ports in the Interface of the register alias table.
+Figures below come from run R24, the current release build, unless another
+run is named. The design itself is described in the Specification of the
+register alias table and its ports in the Interface of the register alias
+table.
 
 Outline and pins
 ----------------
 
 Pins are placed by ``flow/floorplan_top.tcl`` and were read from the routed
-top of R20 (``build/rat_top/final.def`` and the abstract
+top of R24 (``build/rat_top/final.def`` and the abstract
 ``build/rat_top/views/rat_top.lef``, which agree). The block has 594 signal
 pins and the two supply pins. Every pin is 0.24 um deep on the die edge. The
 tiles' own pins are internal and do not appear in the abstract. Group and
@@ -113,34 +114,42 @@ register alias table, section Verification plan) at TT:
 ===================  ==========  =====
 part                 power       run
 ===================  ==========  =====
-one tile             15.88 mW    R20
-eight tiles          127.1 mW    R20
-the top's own cells  8.8 mW      R20
-whole block          135.9 mW    R20
+one tile             15.88 mW    R24
+eight tiles          127.1 mW    R24
+the top's own cells  9.6 mW      R24
+whole block          136.6 mW    R24
 ===================  ==========  =====
 
-At 0.7 V the whole block draws 194 mA, about 14 mA for each VDD bump.
+At 0.7 V the whole block draws 195 mA, about 14 mA for each VDD bump.
 
 The limit is a static drop of 3% per rail at 1.25 times the power-virus
 power, of which the block takes the share below. The tile's share runs from
 its M6 supply pins to its cells and the top's share from the bumps' feed
 points to the tile pins and its own cells (Specification of the register
-alias table, section Power grid and IR drop). The whole drop adds the worst
-points of the two levels, which need not lie over each other, so it errs on
-the high side.
+alias table, section Power grid and IR drop). The whole drop adds, for each
+tile instance, the top's drop at that instance's supply pins and the tile's
+own worst point, which need not lie over each other, so it errs on the high
+side. The top's own cells count with the top's drop alone.
 
 =================================================  =====  ==============  ==============
-part (R20)                                         share  VDD             VSS
+part (R24)                                         share  VDD             VSS
 =================================================  =====  ==============  ==============
 tile, at the virus power                           0.6%   0.50%           0.55%
-top, at the virus power                            1.8%   0.96%           1.28%
-whole block, at the virus power                    2.4%   1.46%           1.83%
+top, at the virus power                            1.8%   1.14%           1.28%
+whole block, at the virus power                    2.4%   1.47%           1.83%
 whole block, at 1.25 times the virus power         3.0%   1.83%           2.29%
 left for bumps, package and chip, at 1.25 times           1.17% (8.2 mV)  0.71% (5.0 mV)
 =================================================  =====  ==============  ==============
 
-VSS is the tighter rail. Maps of both rails at both levels, at 1.25 times
-the virus power, are in ``runs/`` (``rat_top_VDD_ir.png`` and the like). The
+VSS is the tighter rail. The top's worst VDD point (7.98 mV) is one of its
+own clock buffers, where no tile adds to it. At 1.25 times the virus power
+the whole drop is worst in ``u_bank_4`` on VDD, 12.837 mV (the top's 6.746 mV
+at the tile's pins and the tile's own 3.524 mV, at the virus power, times
+1.25), and in ``u_bank_3`` on VSS, 16.026 mV (8.941 and 3.880 mV). Maps of
+both rails at both levels, at 1.25 times the virus power, are in
+``build/rat_top/views/`` and ``build/rat_bank/views/``
+(``rat_top_VDD_ir.png`` and the like) and in the hand-off. The top's maps in
+``runs/`` are still R20's, and the tile's there are the same as R24's. The
 voltage at every cell's supply pin is in ``build/so/top-full/ir/`` and
 ``build/so/bank-full/ir/`` (``VDD.voltage.csv``, ``VSS.voltage.csv``).
 
@@ -162,14 +171,14 @@ of each clock pin. All are taken without a
 driving cell. Rising edges, in ps:
 
 ===========  ======  ============  ==============  ==============  ===============
-clock (R20)  corner  mean arrival  min tree path   max tree path   pin capacitance
+clock (R24)  corner  mean arrival  min tree path   max tree path   pin capacitance
 ===========  ======  ============  ==============  ==============  ===============
-``clk``      SS      470.9         403.7           536.0           8.8 fF
-``clk``      TT      337.7         286.2           384.2           8.9 fF
-``clk``      FF      260.6         218.1           139.5 (wrong)   9.0 fF
-``pclk``     SS      173.4         147.4           186.9           11.5 fF
-``pclk``     TT      126.4         108.8           135.5           11.6 fF
-``pclk``     FF      98.6          85.6            105.3           11.7 fF
+``clk``      SS      403.7         351.0           225.0 (wrong)   11.6 fF
+``clk``      TT      290.3         254.7           175.1 (wrong)   11.8 fF
+``clk``      FF      225.2         194.7           147.1 (wrong)   12.1 fF
+``pclk``     SS      170.7         145.8           183.6           12.3 fF
+``pclk``     TT      124.6         107.8           133.3           12.3 fF
+``pclk``     FF      97.8          85.4            104.1           12.4 fF
 ===========  ======  ============  ==============  ==============  ===============
 
 The chip's tree should clock the block's ``clk`` pin early by the mean
@@ -179,15 +188,24 @@ and the port budgets below count from that mean. The max tree path runs to
 the block's latest register and would clock it too early (Specification of
 the register alias table, section Clocks, resets and scan).
 
-Note that the FF model's ``max_clock_tree_path`` of ``clk`` (139.5 ps rise,
-145.7 ps fall) is below its own minimum and below the mean. Sign-off's clock
-check of R20 found a port register at 299.0 ps with a BUFx2 driving the pin
-at FF, so that figure cannot be right. Use the mean from the ``.clock`` file
-at FF until the model is made again.
+The tiles, though, are clocked later than the top's own registers. Flat
+timing of the whole hierarchy in R24 gives a mean ``clk`` arrival of 438.4 ps
+over the top's own registers and 480.3 ps over the tiles' at SS, 41.9 ps
+later, and 239.3 against 261.3 ps at FF. Flat timing passed at every corner
+in both modes (worst setup +6.4 ps at SS, worst hold +6.5 ps at FF, both
+inside a tile).
+
+Note that the ``max_clock_tree_path`` of ``clk`` is below its own minimum
+and below the mean in all three models of R24: 225.0, 175.1 and 147.1 ps
+rise and 247.3, 187.7 and 155.2 ps fall at SS, TT and FF. In R20 only the FF
+model was wrong. Sign-off's clock check of R24 found port registers at up to
+331.2 ps at TT and 255.9 ps at FF with a BUFx2 driving the pin, so these
+figures cannot be right. Use the mean from the ``.clock`` file at every
+corner until the models are made again.
 
 Sign-off times the ports with a BUFx2 driving every input, clocks included,
-and then reads the mean ``clk`` arrival as 507.3 ps at SS, 359.1 ps at TT and
-274.5 ps at FF (R20). Timing assumes 33 ps of setup and 8 ps of hold
+and then reads the mean ``clk`` arrival as 450.8 ps at SS, 318.8 ps at TT and
+244.0 ps at FF (R24). Timing assumes 33 ps of setup and 8 ps of hold
 uncertainty on both clocks, with a derate of 0.95 early and 1.05 late.
 
 Port budgets and constraints
@@ -328,7 +346,7 @@ modes). Lengths were counted from ``build/rat_top/scan_chains.txt`` and
 ``build/rat_bank/scan_chains.txt``, which also give the order of every chain.
 
 =========================  ====================  ========  ======  ========
-chains (R20)               through               clock     length  out
+chains (R24)               through               clock     length  out
 =========================  ====================  ========  ======  ========
 0, 2, 4, ..., 14 (2b)      bank b, first chain   ``clk``   716     true
 1, 3, 5, ..., 15 (2b+1)    bank b, second chain  ``clk``   717     inverted
@@ -339,7 +357,7 @@ chains (R20)               through               clock     length  out
 
 The block holds 12,598 scan flip-flops, 1,433 in each tile and 1,134 in the
 top. A full load takes 717 shift cycles, 7.2 us at 100 MHz. The project's shift simulation
-(``scripts/scan_shift.py``) shifted every chain of R20's netlist with the
+(``scripts/scan_shift.py``) shifted every chain of R24's netlist with the
 inversion at every flip-flop and found no flip-flop off a chain. It ran no
 capture cycle and no timing, and no test patterns are part of the hand-off.
 
@@ -363,16 +381,25 @@ signoff`` into ``build/handoff/``:
   commit.
 
 From a clean checkout, ``make signoff`` and then ``make handoff`` rebuild all
-of it. ``make signoff`` took 6 h 5 min from an empty build on 15 cores in R20
-(``NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3``).
+of it. In R24, ``make signoff NUM_THREADS=14 TOP_THREADS=12
+BANK_SIGNOFF_THREADS=3 SIGNOFF_ARGS=--record``, run in a fresh clone of
+commit 7e7aca7 with an empty build folder and the locked limits beside it,
+ended with ``signoff: every part passed`` 1 h 54 min 35 s after the start on
+15 cores. The tile's views were done after 1 h 0 min 47 s, the top's flow
+took 29 min 48 s, the top's sign-off 827 s on 12 threads and the project's
+own checks about 9 min. R20 took 6 h 5 min with the same thread counts, but
+most of the saving is the machine: R24's ran the tile's unchanged routing
+stage 3.1 times as fast (1,789 s against R20's 5,558 s, both on 14 threads).
 
 What is open
 ------------
 
-The design is not signed off. R20 gave SIGNOFF PASS for the tile and the top
-in both modes, and flat timing of the whole hierarchy passed, but one of the
-project's own checks still fails. R20 ran sign-off without ``--release`` and
-did not compare its figures with the locked limits.
+The design is signed off. R24 gave SIGNOFF PASS for the tile (27 checks
+passed) and the top (29 passed) in both modes, with the locked limits beside
+it and the lock and goals passing. Flat timing of the whole hierarchy passed,
+and so did every one of the project's own checks. A sign-off of R24 with
+``--release`` gave SIGNOFF PASS for the tile (28 passed) and
+TOP_RELEASE_VERDICT for the top. Two items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -382,29 +409,30 @@ did not compare its figures with the locked limits.
      - figure
      - run
      - recorded in
-   * - registers on the top's port paths within 30 ps of the mean clock
-       arrival
-     - 43.9 ps at SS against the specification's 30 ps
-       (``u_output_stage.leave_valid`` at 551.2 ps against a mean of 507.3
-       ps); sign-off's own bound of 55.6 ps passes
-     - R20
-     - ``signoff/pending`` (``top_port_skew``)
-   * - ``max_clock_tree_path`` of ``clk`` in the top's FF model
-     - 139.5 ps against a minimum of 218.1 ps
-     - R20
+   * - ``max_clock_tree_path`` of ``clk`` in the top's models
+     - below the minimum at every corner: 225.0 ps against 351.0 ps at SS,
+       175.1 against 254.7 ps at TT, 147.1 against 194.7 ps at FF (R20: at
+       FF only)
+     - R24
      - not in ``signoff/pending``
    * - scan capture
-     - not simulated
-     - R20
+     - not simulated; the shift simulation passed every chain
+     - R24
      - the shift simulation's log
 
-The port budgets above were met at every corner of R20's sign-off, which
-counts them from the mean. The miss is against the specification's rule for
-placing port registers, which the budget arithmetic assumes. After the ECO
-of R20, 23 registers lay more than 27 ps from the mean. The miss stayed
-open through four runs (R13, R15, R18 and R20). A trial of the top alone on
-R20's tile (R23) fixes the port flip-flops beside their pins and balances
-the tree in the tree stage, and its sign-off read 20.6 ps. That trial also
-clocks the tiles later against the top's own registers (41.9 ps at SS in
-flat timing), which flat timing passed. The next release build carries
-both.
+The registers on the top's port paths, the one miss of R20, now lie within
+the specification's 30 ps of the mean clock arrival. Sign-off's clock check
+of R24 reads 20.6 ps on ``clk`` at SS (``u_input_stage.group_valid``, early,
+at 430.2 ps against a mean of 450.8 ps) and 22.8 ps on ``pclk``, and the
+project's target check reads the larger, 22.8 ps, against 30 ps. After the
+ECO of R24 (one round, 14 hold buffers) no port register lay more than 27 ps
+from the mean, and the port budgets above were met at every corner of its
+sign-off. The miss stayed open through four runs (R13, R15, R18 and R20,
+which read 43.9 ps). It was met by fixing the port flip-flops beside their
+pins and balancing the tree in the tree stage, first tried on the trial R23.
+The item ``top_port_skew`` is closed by R24, which leaves ``signoff/pending``
+with no row.
+
+In R24 the tiles are clocked later than the top's own registers (mean
+arrivals of 480.3 ps against 438.4 ps at SS in flat timing, see Clocks), and
+flat timing passed.
