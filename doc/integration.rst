@@ -148,8 +148,8 @@ at the tile's pins and the tile's own 3.524 mV, at the virus power, times
 1.25), and in ``u_bank_3`` on VSS, 16.026 mV (8.941 and 3.880 mV). Maps of
 both rails at both levels, at 1.25 times the virus power, are in
 ``build/rat_top/views/`` and ``build/rat_bank/views/``
-(``rat_top_VDD_ir.png`` and the like) and in the hand-off. The top's maps in
-``runs/`` are still R20's, and the tile's there are the same as R24's. The
+(``rat_top_VDD_ir.png`` and the like), in the hand-off and, as small
+copies, in ``runs/``. The
 voltage at every cell's supply pin is in ``build/so/top-full/ir/`` and
 ``build/so/bank-full/ir/`` (``VDD.voltage.csv``, ``VSS.voltage.csv``).
 
@@ -399,7 +399,7 @@ passed) and the top (29 passed) in both modes, with the locked limits beside
 it and the lock and goals passing. Flat timing of the whole hierarchy passed,
 and so did every one of the project's own checks. A sign-off of R24 with
 ``--release`` gave SIGNOFF PASS for the tile (28 passed) and
-TOP_RELEASE_VERDICT for the top. Two items stay open:
+SIGNOFF PASS for the top (30 passed). Two items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,3 @@ which read 43.9 ps). It was met by fixing the port flip-flops beside their
 pins and balancing the tree in the tree stage, first tried on the trial R23.
 The item ``top_port_skew`` is closed by R24, which leaves ``signoff/pending``
 with no row.
-
-In R24 the tiles are clocked later than the top's own registers (mean
-arrivals of 480.3 ps against 438.4 ps at SS in flat timing, see Clocks), and
-flat timing passed.
