@@ -165,7 +165,8 @@ integrated clock gate, and ``scan_en`` opens every gate.
 
 The insertion delay from each clock pin is given by the views. The mean
 arrival at the top's own registers is in
-``build/rat_top/views/rat_top_SS.clock`` (and ``_TT``, ``_FF``), and the
+``build/rat_top/views/rat_top_SS.clock`` (and ``_TT``, ``_FF``, also in the
+hand-off), and the
 Liberty models carry the ``min_clock_tree_path`` and ``max_clock_tree_path``
 of each clock pin. All are taken without a
 driving cell. Rising edges, in ps:
@@ -372,6 +373,8 @@ signoff`` into ``build/handoff/``:
   wherever the top's netlist is read, since it instantiates ``rat_bank``
   eight times;
 * the top's abstract LEF and Liberty at the same corners;
+* the mean clock arrival at each level's registers at each corner
+  (``.clock``);
 * the netlists of both levels;
 * SPEF for every corner;
 * the constraints of each mode;

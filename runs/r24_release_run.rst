@@ -135,6 +135,36 @@ Hand-off
 The checkout reads as dirty because ``--record`` had rewritten
 ``runs/signoff.csv`` in it. That file is committed with this record.
 
+The integration notes point to the mean clock arrival in the views'
+``.clock`` files, which that hand-off left out. ``scripts/handoff.py`` now
+gathers them too, and ``make handoff`` on the same build gave 44 files.
+
+Rebuilt from a clean clone
+--------------------------
+
+We then tried the release as a new user would, in a fresh clone of 50cf683
+(the commit with this record's first version and the README for 1.0) under
+/work, with an empty HOME and an empty build folder:
+
+* ``.ci/run``, which installs what CI needs and runs ``make ci``: CI PASS in
+  233 s.
+* ``make signoff NUM_THREADS=14 TOP_THREADS=12 BANK_SIGNOFF_THREADS=3``:
+  ``signoff: every part passed`` in 7,148 s, with SIGNOFF PASS for
+  ``rat_bank`` (28 passed) and ``rat_top`` (30 passed, ``record`` included),
+  the views in ``build/rat_bank/views`` and ``build/rat_top/views``, and the
+  commit in ``build/commit``, as the README says.
+* ``make handoff``: 38 files in 2 s, nothing rebuilt, with a manifest naming
+  50cf683.
+
+Of the 38 files, 26 had the same SHA-256 as R24's. The other twelve differ
+only where a date or an order is written: the GDS of both levels are equal
+record for record apart from the dates in their library and structure
+headers, the SPEF differ in their ``*DATE`` line, the top's TT and FF
+Liberty hold the same lines in another order, and the ``report.json`` files
+differ in run times and the order of their figures. The tile's DEF and
+views are identical. The README's other commands (``make top-grid-trial``,
+single stages) were not tried.
+
 Before and after
 ----------------
 

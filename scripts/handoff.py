@@ -56,6 +56,9 @@ def expected(design, flow, signoff):
              (f"{design}.lef", views / f"{design}.lef", "views (flow/views.tcl)")]
     files += [(f"{design}_{corner}.lib", views / f"{design}_{corner}.lib", "views (flow/views.tcl)")
               for corner in CORNERS]
+    files += [(f"{design}_{corner}.clock", views / f"{design}_{corner}.clock",
+               "views (flow/views.tcl, mean clock arrival at the registers)")
+              for corner in CORNERS]
     files.append((f"{design}.v", views / f"{design}.v", "views (flow/views.tcl, copy of final.v)"))
     files += [(f"{design}_{corner}.spef", views / f"{design}_{corner}.spef", "views (flow/views.tcl)")
               for corner in CORNERS]

@@ -65,7 +65,7 @@ It runs the reference model's tests, the testbench, mutants and coverage
 through `signoff` at both levels, the tile's flow through global placement,
 the floorplan and scan target check, and `signoff run --early` on both
 levels. The die-area goals need the layout, so `make signoff` judges the
-goals. On a clean clone on 15 cores CI took 292 s.
+goals. On a clean clone of the release on 15 cores CI took 233 s (R24).
 
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
 views (`build/rat_bank/views`, `build/rat_top/views`), runs the sign-off of
@@ -87,7 +87,7 @@ rail's drop in about a minute, for judging a grid before a full run.
 
 `make handoff` gathers what chip integration receives from the build after
 `make signoff` into `build/handoff` (`HANDOFF_OUT`): both levels' GDS,
-abstract LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by
+abstract LEF, Liberty, SPEF and mean clock arrival at SS, TT and FF, netlists, constraints by
 mode, IR maps and per-instance drop data, and sign-off's verdicts, with a
 `manifest.tsv` of each file's SHA-256, stage and commit. It rebuilds nothing,
 and it fails, naming them, if an expected file is missing, if a file is not
