@@ -297,7 +297,7 @@ $(BANK_OUT)/final.gds: $(BANK_OUT)/stamps/final
 # One session a corner; the slow one comes last and also writes the LEF,
 # the netlist and the constraints by mode.
 $(BANK_OUT)/stamps/views: FORCE $(BANK_OUT)/final.gds $(TYPICAL_LIBS)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/views.tcl $(BANK_OUT)/final.odb $(BANK_SDC),$(BANK_VIEWS_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/clock_tree_path.tcl $(BANK_OUT)/final.odb $(BANK_SDC),$(BANK_VIEWS_SETTINGS))
 
 $(BANK_OUT)/views/$(BANK).lef: $(BANK_OUT)/stamps/views
 	$(call run,$(BANK_LATE_ENV) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" VIEW_ALL=0 \
@@ -532,7 +532,7 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/stamps/final
 	$(call run,$(TOP_LATE_ENV) $(TOP_OPENROAD_RUN) $(FLOW_DIR)/finish.tcl,final)
 
 $(TOP_OUT)/stamps/views: FORCE $(TOP_OUT)/final.gds $(TYPICAL_LIBS) $(TOP_BLOCK_TYPICAL_LIBS)
-	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/views.tcl $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_TYPICAL_LIBS),$(TOP_VIEWS_SETTINGS))
+	$(call stamp,$(FLOW_DIR)/lib.tcl $(FLOW_DIR)/views.tcl $(FLOW_DIR)/clock_tree_path.tcl $(TOP_OUT)/final.odb $(TOP_SDC) $(TOP_VIEWS) $(TOP_BLOCK_FAST_LIBS) $(TOP_BLOCK_TYPICAL_LIBS),$(TOP_VIEWS_SETTINGS))
 
 $(TOP_OUT)/views/$(TOP).lef: $(TOP_OUT)/stamps/views
 	$(call run,$(TOP_LATE_ENV) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS) $(TOP_BLOCK_FAST_LIBS)" VIEW_ALL=0 \

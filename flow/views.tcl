@@ -80,6 +80,12 @@ if {$propagated} {
   close $file
 }
 
+# Clock tree paths
+if {$propagated} {
+  set model_file $views/${design}_$corner.lib
+  source $::env(FLOW_DIR)/clock_tree_path.tcl
+}
+
 if {!$::env(VIEW_ALL)} {
   exit
 }
