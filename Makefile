@@ -574,7 +574,7 @@ ci-model:
 # layout, which CI does not build.
 ci-rtl:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)-rtl
-	$(SIGNOFF) run signoff/$(BANK).toml --only lock,design,bench --out $(CI_OUT)/$(BANK)-rtl
+	$(SIGNOFF) run signoff/$(BANK).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(BANK)-rtl
 
 # The check must pass on the placed tile and fail on a wrong setting.
 ci-floorplan: ci-bank

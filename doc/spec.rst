@@ -289,7 +289,11 @@ edge before the logic behind them takes the reset, and a transfer accepted at
 the last ready edge is in flight and cancelled with the rest. Every flip-flop
 is a scan flip-flop without an asynchronous reset, so reset acts synchronously
 and needs the clock running. The tile registers the reset once more, like every
-other input, and so takes it one edge after the top. In ``test_mode`` the
+other input, and so takes it one edge after the top. Its logic is thus in
+reset at each edge after one that samples ``rst`` high, and a group sampled at
+such an edge is dropped, lookups and writes alike. The first group that the
+tile accepts after a reset is the one sampled at the second edge that samples
+``rst`` low. In ``test_mode`` the
 synchronizers are bypassed and the reset comes straight from its pin.
 
 A core reset clears every valid and current bit, releases every checkpoint and
@@ -765,7 +769,9 @@ the model generated it.
 
 The testbench ``rat_tb`` will drive ``rat_top`` and check every output in every
 cycle against its own scoreboard, written from the interface specification
-alone and not from the RTL. The tile is tested where it stands, inside the top.
+alone and not from the RTL. The tile is tested where it stands, inside the top,
+and alone by ``rat_bank_reset_tb`` for groups offered during its reset, which
+the top never sends.
 Every run will print ``FIGURE latency_cycles`` and end with a pass or fail
 line. The nine runs together must stay under 40 s.
 

@@ -52,3 +52,9 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 [power]
 workload = "test=power_virus"
+
+# The tile alone, with groups offered while its logic is in reset
+[[extra_bench]]
+top = "rat_bank_reset_tb"
+files = ["tests/rat_bank_reset_tb.sv"]
+plusargs = ["+reset_edges=1", "+reset_edges=6"]
