@@ -26,7 +26,7 @@ Sizes are set once in the package ``rat_pkg``.
 =============  =======  =====================================================
 name           value    meaning
 =============  =======  =====================================================
-``ENTRIES``    64       entries per bank (48 to 80 are supported)
+``ENTRIES``    64       entries per bank (64 is built, 48 to 80 are allowed)
 ``IDX_W``      6        ``$clog2(ENTRIES)``, bits of an index within a bank
 ``PREG_W``     9        bits of a physical register number, ``{bank, index}``
 ``OPS``        6        micro-ops per group

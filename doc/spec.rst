@@ -26,9 +26,10 @@ Sizes
 
 Every size follows from ``ENTRIES``, the number of entries per bank. It is set
 once in the package ``rat_pkg``, which the top, the tile and the testbench
-import, because a hardened tile takes no parameter override. We plan 64
-entries. Any value from 48 to 80 is allowed at the same throughput, if the
-first synthesis shows that the tile must shrink or may grow.
+import, because a hardened tile takes no parameter override. We build 64
+entries, the value nearest the cell estimate in the first synthesis (run
+R01). Any value from 48 to 80 keeps the same throughput, but only 64 has
+been synthesized and tested.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +60,10 @@ first synthesis shows that the tile must shrink or may grow.
      - 1,433
      - 1,720
 
-The flip-flop count is taken from the tile's RTL as it stands. At 64 entries it
-is 64 x 16 = 1,024 in the entries (tag 6, valid, current and eight checkpoint
-copies), 233 in the input stage and 176 in the hit and readback outputs.
+The flip-flop count is taken from the tile's RTL as it stands, and the first
+synthesis (run R01) found the same 1,433. At 64 entries it is 64 x 16 = 1,024
+in the entries (tag 6, valid, current and eight checkpoint copies), 233 in
+the input stage and 176 in the hit and readback outputs.
 
 A physical register number is ``{bank, index}``, so bank b holds registers b x
 2^IDX_W up to b x 2^IDX_W + ``ENTRIES`` - 1. At 64 entries register 200 is
@@ -108,7 +110,8 @@ Units and modules
      - reset synchronizer with an early tap for ready outputs
      - three flip-flops
 
-The whole table is about 8 x 26,000 + 10,000 = 218,000 placed cells. There is
+The whole table was estimated at 8 x 26,000 + 10,000 = 218,000 placed cells,
+and the release build has 8 x 26,548 + 9,624 = 222,008 (run R24). There is
 no SRAM. A checkpoint is written and read as a whole 64-bit column in one
 cycle, and every entry is compared in every cycle, which only flip-flops give.
 
@@ -161,8 +164,8 @@ Pipeline
 --------
 
 A group accepted at edge t is loaded into the output flip-flops at edge t+4, so
-the latency is four cycles against the limit of five. The spare stage is kept
-for the longest wire, should timing closure need it, and the rules for
+the latency is four cycles against the limit of five. The spare stage was kept
+for the longest wire, and timing closed without it (run R24). The rules for
 checkpoints below are written so that adding it changes nothing at the ports
 but the latency.
 
@@ -235,10 +238,12 @@ entry 70 gets tag 5 and its current bit, and the old entry of r5 loses its own.
 Group B, accepted at edge 11, compares at its S2 edge (13) against these new
 bits, so a source r5 of group B returns 70.
 
-The longest path in the tile runs from the lookup tag flip-flops through the
-fanout to 64 entries, the compare, the clear and the update into the current
-bit. We estimate it at about 11 gate levels and about 640 ps, a first estimate
-that the first synthesis of the tile replaces.
+We expected the longest path in the tile to run from the lookup tag
+flip-flops through the fanout to 64 entries, the compare, the clear and the
+update into the current bit, at about 11 gate levels and 640 ps. In the built
+tile the worst setup path at sign-off runs from a lookup tag flip-flop
+through the compare to a hit flip-flop (``lk_tag_q[108]`` to ``hit[18]``,
++6.4 ps at SS in run R24).
 
 Checkpoints and restores
 ------------------------
@@ -403,8 +408,9 @@ The top's tree builder reads the tile's clock insertion from the
 earlier than the top's own flip-flops. The model must therefore come from a
 tile with its tree built: the timing model of a placed tile, whose clock is
 still ideal, gave an insertion of 1,030 ps at SS, and the top's tree then put
-267 delay buffers in front of its own flip-flops. After the tile's tree the
-model gives 242 to 303 ps at SS and 133 to 169 ps at FF.
+267 delay buffers in front of its own flip-flops (run R08). After the tile's
+tree the model gave 242 to 303 ps at SS and 133 to 169 ps at FF (run R08),
+and the routed tile's model 244 to 319 ps at SS (run R09).
 
 That clock tree path runs to the tile's latest register, and most of the
 tile's registers arrive well before it: in flat timing of R13 the tiles'
@@ -415,12 +421,16 @@ about as much. The tile's views therefore also give the mean clock arrival
 at its registers from its clock pin (273.7 ps at SS on R08's tile), and a
 step after the top's tree puts buffers in front of each tile's clock pin,
 one at a time, until the tile's pin arrival plus that mean lies within half
-a buffer's delay of the top's own mean at SS. On R11's tree it added 12
+a buffer's delay of the top's own mean at SS. In R14 it added 12
 buffers to the eight tiles, which moved them from 18 to 54 ps early to
 between 14 ps early and 13 ps late (placement parasitics). Hold is repaired
 again after it. In R14's flat timing the tiles' registers arrived 13.5 ps
 before the top's own at SS and 5.2 ps at FF, and in R20's 3.3 ps at SS and
-0.2 ps at FF.
+0.2 ps at FF. The step can only add buffers in front of a tile, so it cannot
+pull the tiles earlier. Since R23's changes to the top's tree (below) the
+tiles arrive late instead, and in R24's flat timing the tiles' registers
+arrived 41.9 ps after the top's own at SS. Flat timing passed in every mode
+and corner.
 
 At the top the tree stage cuts clock wires longer than 60 um with buffers
 after the tree is built, and the registers behind a cut wire arrive later
@@ -430,7 +440,7 @@ that the output stage's gated branch spanned half the spine and its leaves
 came out 80 ps apart. In R13, 28 of the 466 registers on the top's port
 paths lay more than 30 ps from the mean clock arrival at SS, and four runs
 (R13, R15, R18, R20) missed the limit with moves of port registers between
-leaf nets after routing (43.9 ps at best, in R20).
+leaf nets after routing (35.9 ps at best, in R18, and 43.9 ps in R20).
 
 Since R23 the top meets it in the tree stage, in three steps:
 
@@ -470,22 +480,23 @@ step, and its sign-off read 20.6 ps on ``clk`` (``u_input_stage.group_valid``
 early) and 22.8 ps on ``pclk``.
 
 Flat timing takes the top's port budgets from the mean over every register,
-tiles included, so the top's port paths read differently there than at the
-top alone whenever the tiles' registers arrive away from the top's own
-(R15: -3.2 ps of hold at FF flat, +3.6 ps alone, with the tiles 13.5 ps
-early). The top therefore keeps 14 ps of hold margin where the tile keeps
-6 ps. Up to R20 only the ECO asked for it: the tree and the global routes
-kept 6 and 10 ps, routing left 182 endpoints under 14 ps at FF, and the ECO
-put in 469 hold buffers over two rounds of routing. Since R23 the tree stage
-keeps the 14 ps and the repair on the global routes 24 ps, where hold
-buffers cost no new routing. In R23 routing then left 15 endpoints under
-14 ps at FF, and the ECO put in 14 hold buffers in one round.
+tiles included, so the top's port paths read differently there than at the top
+alone whenever the tiles' registers arrive away from the top's own (R15: -3.2
+ps of hold at FF flat, +3.6 ps alone, with the tiles 13.4 ps early at SS). The
+top therefore keeps 14 ps of hold margin where the tile keeps 6 ps. Up to R20
+only the ECO asked for it: the tree and the global routes kept 6 and 10 ps,
+and in R20 routing left 182 endpoints under 14 ps at FF and the ECO put in 469
+hold buffers over two rounds of routing. Since R23 the tree stage keeps the 14
+ps and the repair on the global routes 24 ps, where hold buffers cost no new
+routing. In R23 routing then left 15 endpoints under 14 ps at FF, and the ECO
+put in 14 hold buffers in one round, as it did again in R24.
 
 Both levels have full scan, with one scan enable for each level. Each tile has
 two chains, which the top passes through its own ports. The top adds three
 chains on ``clk`` and one on ``pclk``, 20 chains in all, and no chain mixes the
 two clocks (Interface of the register alias table, section Ports, gives their
-numbering). At 64 entries a tile chain holds about 1,433 / 2 = 717 flip-flops.
+numbering). At 64 entries the tile's 1,433 flip-flops split into chains of 716
+and 717 (run R20).
 Chains are stitched by placement with our own odb script, because the stock
 scan commands do not swap the kit's flip-flops. The kit's scan flip-flop (SDFH)
 has only an inverting output, so the data is inverted from one flip-flop of a
@@ -564,10 +575,10 @@ spanned 160 um of the spine (see Clocks, resets and scan below).
 The tile routes on M1 to M6 and keeps a third of its M6 tracks free for the
 top's buses, in horizontal bands of at most 8 um between its own M6 supply
 straps. Six bands of 73 tracks (4.67 um each) keep 438 of the tile's 1,299 M6
-tracks free, 34%. The tile's pins are on M4 and M6 along the spine side. The
-tile has 415 signal pins (237 inputs with ``clk`` and 178 outputs), and at
-every second track the 82.08 um side alone offers 82.08 / 0.048 / 2 = 855
-places on M4. The top routes up to M7. M8 and M9 carry only power.
+tracks free, 34% (run R17). The tile's pins are on M4 and M6 along the spine
+side. The tile has 415 signal pins (237 inputs with ``clk`` and 178 outputs),
+and at every second track the 82.08 um side alone offers 82.08 / 0.048 / 2 =
+855 places on M4. The top routes up to M7. M8 and M9 carry only power.
 
 Power grid and IR drop
 ----------------------
@@ -606,8 +617,10 @@ follows:
 
 A first estimate of the power-virus power at TT is 10 mW per tile and 15 mW for
 the top, 8 x 10 + 15 = 95 mW in all, or 95 mW / 0.0627 mm2 = 1.5 W/mm2. At 0.7
-V that is 136 mA, about 11 mA for each of the roughly 12 VDD bumps. Compare
-arrays and clock buffers dominate, so the straps are densest over the tiles.
+V that is 136 mA, about 11 mA for each of the roughly 12 VDD bumps. The
+release build draws 15.88 mW per tile and 136.6 mW in all (run R24), which
+is 195 mA, about 14 mA for each of the 14 VDD bumps. Compare arrays and
+clock buffers dominate, so the straps are densest over the tiles.
 
 Sign-off feeds each rail at its bumps. We take a pad 20 um across and feed
 the bump's M9 strap at 11 points, 2 um apart, along the pad, because M9 is
@@ -623,7 +636,8 @@ solves each rail at the power of the last sign-off runs. It read the first
 grid, with M7 every 10.8 um and two pairs of M8 and M9 straps to a bump
 pitch, at 4.83% on VDD, as sign-off did, and the grid above at 1.20% (VDD)
 and 1.15% (VSS). Sign-off read the same on the layout built with it (run
-R11). Run record R11 has the figures of the trial.
+R11). Run record R11 has the figures of the trial. On the smaller die of the
+release build sign-off reads 1.14% on VDD and 1.28% on VSS (run R24).
 
 The reserved M6 bands are limited to 8 um because cells under a band are fed
 through M5 alone. An estimate for a single 23 um band gave about 4.1 mV in the
@@ -637,7 +651,8 @@ Timing budget
 Setup is timed at SS (0.63 V, 100 C) with 5% derate and 33 ps of setup
 uncertainty, and hold at FF as well, with 8 ps. The flip-flop figures below are
 first estimates read from the kit's SS Liberty for SDFHx1 at a 20 ps clock slew
-and a light load. The first synthesis's timing report replaces them.
+and a light load. They stay estimates, since the first synthesis (run R01)
+did not time the design, and sign-off times the built paths.
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +676,8 @@ and a light load. The first synthesis's timing report replaces them.
      - about 890
 
 For the estimates below we take about 30 ps for a lightly loaded gate at SS and
-about 1.3 ps per um for a repeated wire on M6 or M7. Both are first estimates,
-to be replaced by the first placed database.
+about 1.3 ps per um for a repeated wire on M6 or M7. Both are first
+estimates, and the slacks of the built design are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +756,7 @@ The tile keeps the rest of the cycle, 1,111 - 33 - 650 = 428 ps on its inputs
 and 1,111 - 33 - 750 = 328 ps on its outputs. Its own needs are about 84 x 1.3
 x 1.05 + 35 = 150 ps from a pin to an input flip-flop across the 84 um tile and
 about (100 + 84 x 1.3) x 1.05 = 220 ps from a hit flip-flop to its pin. The
-placed tile of run R02 needs 150 ps from the clock to ``hit[0]``, since its
+placed tile of run R05 needs 150 ps from the clock to ``hit[0]``, since its
 output flip-flops sit near the pins. The tile's scan ports get
 30% of the period of the mode, 333 ps at 1,111 ps and 3 ns in shift. The
 budgets are kept in the tile's own constraints.
@@ -751,23 +766,25 @@ Threshold voltages
 
 SLVT cells must stay at or below 35% of the cells at each level, the tile and
 the top's own logic counted apart. Faster cells are left to the timing repair
-steps, and our own check counts them in each level's final netlist.
+steps, and our own check counts them in each level's final netlist (1.2% in
+the tile and 1.0% at the top in run R24).
 
 Verification plan
 -----------------
 
-The Python model (``model/rat_model.py``) will be written from this document
-and the interface specification before the RTL is frozen. It renames a stream
-of groups cycle by cycle, with checkpoints, commits, restores and resets, and
-writes the vector cases that the testbench replays. The vector files will be
-committed in ``tests/cases`` together with the model, and each will say that
-the model generated it.
+The Python model (``model/rat_model.py``) is written from this document and
+the interface specification. It renames a stream of groups cycle by cycle,
+with checkpoints, commits, restores and resets, and writes the vector cases
+that the testbench replays. The vector files are committed in ``tests/cases``
+together with the model, and each says that the model generated it.
 
-The testbench ``rat_tb`` will drive ``rat_top`` and check every output in every
+The testbench ``rat_tb`` drives ``rat_top`` and checks every output in every
 cycle against its own scoreboard, written from the interface specification
 alone and not from the RTL. The tile is tested where it stands, inside the top.
-Every run will print ``FIGURE latency_cycles`` and end with a pass or fail
-line. The nine runs together must stay under 40 s.
+Every run prints ``FIGURE latency_cycles`` and ends with a pass or fail line.
+The bench has ten runs, the nine tests below with ``test=random`` under two
+seeds, and the ten together must stay under 40 s. They took 11.5 s and
+14.1 s on the RTL in the two partial sign-off runs of R21.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +829,8 @@ line. The nine runs together must stay under 40 s.
 
 The throughput figure is the number of groups accepted divided by the cycles
 from the first acceptance to the last, both counted, so a single stall shows.
-The power virus must print 1 and a latency of at most 5.
+The power virus must print 1 and a latency of at most 5. In R24 it printed
+1 and 4, and ``test=stall`` printed 0.997.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, clock-domain crossings, timing,
@@ -825,16 +843,19 @@ of the placed design against this document (utilization, channel widths,
 keep-outs, pin sides, the MY orientation of the east column, reserved M6
 bands, chains and routing layers). Further scripts report the SLVT share, the
 skew at port registers and each level's cell count against 26,000 and 10,000.
-Each of these scripts will be run once on a deliberately bad input to show
-that it fails.
+Every script must be seen to fail once on a bad input. The run records show
+this only for the target check (port registers in R14, R15 and R20) and flat
+timing (hold in R13 to R15), which failed on real misses. No record shows
+the scan shift simulation, the reset simulation or the floorplan check
+failing on a deliberately bad input.
 
-The RTL is frozen from the release that first took both levels to GDS
-(runs R08 and R09). Since then only the physical implementation has
-changed. The die outline is 202.176 x 350.460 um, as given under
-Floorplan. It shrank from 206.5 x 359.1 um when the tile was brought to
-52% (run R20). Once the design is signed off, its RTL and the scripts that build it stay as
-they are, so that ``make`` still rebuilds its database. A change that is
-asked for after that is made as an ECO: a script that works on that
-database, with any change to the RTL or the tests kept as a patch in
-``eco/`` that ``make`` applies to a copy, and a sign-off configuration of
-its own with the same limits and a ``[frozen]`` table.
+The RTL is frozen from the release that first took both levels to GDS (runs
+R08 and R09). Since then only the physical implementation has changed. The die
+outline is 202.176 x 350.460 um, as given under Floorplan. It shrank from
+206.5 x 359.1 um when the tile was brought to 52% (run R20). The design is
+signed off (run R24), so its RTL and the scripts that build it stay as they
+are, and ``make`` still rebuilds its database. A change that is asked for
+after sign-off is made as an ECO: a script that works on that database, with
+any change to the RTL or the tests kept as a patch in ``eco/`` that ``make``
+applies to a copy, and a sign-off configuration of its own with the same
+limits and a ``[frozen]`` table.

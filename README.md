@@ -29,11 +29,11 @@ integration notes (`doc/integration.rst`, section What is open).
 | target | required | measured | run |
 |---|---|---|---|
 | clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +6.4 ps, top +55.1 ps (sign-off, extracted); flat +6.4 ps (inside a tile, sign-off's extraction) | R24 |
-| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +16.2 ps at FF, +28.0 ps at TT, +40.6 ps at SS; flat +6.5 ps at FF, +17.1 ps at TT, +28.5 ps at SS, +16.5 ps in shift mode | R24 |
-| throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | `signoff --only bench`, `test=power_virus` |
-| latency | at most 5 cycles | 4 cycles in every run | `signoff --only bench` |
+| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +16.2 ps at FF, +28.0 ps at TT, +40.6 ps at SS; flat +6.5 ps at FF and +28.5 ps at SS (R24), +17.1 ps at TT and +16.5 ps in shift mode (R20) | R24, R20 |
+| throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | R24, `test=power_virus` |
+| latency | at most 5 cycles | 4 cycles in every run | R24 |
 | tile size | about 26,000 cells | 24,665 synthesized, 26,548 routed | R01, R24 |
-| top's own logic | about 10,000 cells | 4,712 synthesized, 9,624 routed | R05, R24 |
+| top's own logic | about 10,000 cells | 4,712 synthesized, 9,624 routed | R24 |
 | tile utilization | 52% | 51.9% routed (51.4% in logic cells alone, taps and fill left out) | R24 |
 | channels | at most 10 um | 5.18 um tile to spine, 5.16 um between rows | R24 |
 | SLVT share | at most 35% per level | 1.2% tile, 1.0% top (routed) | R24 |
@@ -42,8 +42,8 @@ integration notes (`doc/integration.rst`, section What is open).
 | die area | tile at most 6,898 um2, top at most 70,855 um2 | 6,897.6 um2 and 70,854.6 um2 | R24 |
 | power under the power virus | none | tile 15.88 mW, whole block 136.6 mW at TT | R24 |
 | static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 1.14% VDD and 1.28% VSS (share 1.8%), at the virus power; whole drop 1.47% VDD and 1.83% VSS, 1.83% and 2.29% at 1.25 times it | R24 |
-| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; tile 30 of 30, 19 of 20 in control, one survivor that no port sequence shows (R21) | R24, `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% lines, 96.7% branches | R24, `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20 in control; tile 30 of 30, 19 of 20 in control, one survivor that no port sequence shows (R21) | R20 (tile), R21 (top), passed again in R24 |
+| coverage | 90% lines and branches | 100% lines, 96.7% branches at the top | R15, passed again in R24 |
 
 Per-rail IR maps at 1.25 times the virus power are in `runs/`
 (`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
