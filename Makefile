@@ -679,6 +679,7 @@ OWN_CHECKS_OUT := $(BUILD)/own-checks
 
 own-checks: bank-final top-final
 	@rm -rf $(OWN_CHECKS_OUT); mkdir -p $(OWN_CHECKS_OUT); \
+	printf '%s\n' $(OWN_CHECKS) > $(OWN_CHECKS_OUT)/checks.txt; \
 	index=0; \
 	for check in $(OWN_CHECKS); do \
 	  index=$$((index + 1)); \
@@ -699,9 +700,34 @@ own-checks: bank-final top-final
 # both levels' GDS, LEF, Liberty, netlist and SPEF by corner, constraints by
 # mode, IR maps and drop data, and sign-off's verdicts, with a manifest of
 # hashes, stages and commits. It rebuilds nothing, so it names no stage's file
-# as a prerequisite, and it fails, naming them, if any expected file is missing.
+# as a prerequisite. It fails and writes nothing, naming each cause, if an
+# expected file is missing, if sign-off did not pass at both levels, or if an
+# own check failed or did not run.
 HANDOFF_OUT ?= $(BUILD)/handoff
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff.py --out $(HANDOFF_OUT) --tile $(BANK) $(BANK_OUT) $(BANK_SIGNOFF_OUT) \
 	  --top $(TOP) $(TOP_OUT) $(TOP_SIGNOFF_OUT) --own-checks $(OWN_CHECKS_OUT)
+
+# Small copies in runs/ of the pictures that the run records show: the
+# placed and finished layouts from each level's reports and the IR maps from
+# its views, cut to 32 colours. It rebuilds nothing and is not part of
+# signoff or ci, and it copies nothing unless every picture is there.
+RUNS_PICTURES := \
+  $(foreach level,$(BANK) $(TOP),$(BUILD)/$(level)/reports/4_place.png=runs/$(level)_place.png \
+    $(BUILD)/$(level)/reports/final.png=runs/$(level)_final.png \
+    $(foreach net,VDD VSS,$(BUILD)/$(level)/views/$(level)_$(net)_ir.png=runs/$(level)_$(net)_ir.png))
+.PHONY: pictures
+pictures:
+	@if ! command -v pngquant > /dev/null; then \
+	  echo "pictures: pngquant is not installed; scripts/setup.sh installs it (apt package pngquant)"; exit 1; \
+	fi
+	@missing=0; \
+	for pair in $(RUNS_PICTURES); do \
+	  if [ ! -f "$${pair%%=*}" ]; then echo "missing  $${pair%%=*}"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "pictures: $$missing missing, nothing was copied"; exit 1; fi
+	@for pair in $(RUNS_PICTURES); do \
+	  pngquant --force --strip --output "$${pair#*=}" 32 -- "$${pair%%=*}"; \
+	  echo "$${pair%%=*} -> $${pair#*=} ($$(stat -c %s "$${pair#*=}") bytes)"; \
+	done

@@ -220,17 +220,31 @@ def check_bands(lef, final_def, design):
 
 # Own checks
 def own_checks(folder):
-    results = sorted(folder.glob("*.result"), key=lambda path: int(path.stem) if path.stem.isdigit() else 0)
-    if not results:
-        raise Failure(f"{shown(folder)} holds no own check's result")
-    failed = []
-    for result in results:
-        if result.read_text().strip() != "pass":
-            log = result.with_suffix(".log")
+    """The number of own checks, and a line for each that failed or did not run to its end. make own-checks
+    lists the checks in checks.txt, in the order of their numbered logs and results."""
+    problems = []
+    listing = folder / "checks.txt"
+    if listing.is_file():
+        commands = listing.read_text().splitlines()
+        numbers = range(1, len(commands) + 1)
+    else:
+        problems.append(f"{shown(listing)} is missing, so it is unknown whether every own check ran")
+        commands = []
+        numbers = sorted({int(path.stem) for path in folder.glob("*.*")
+                          if path.stem.isdigit() and path.suffix in (".log", ".result")})
+    if not numbers:
+        problems.append(f"{shown(folder)} holds no own check")
+    for number in numbers:
+        name = commands[number - 1] if commands else f"{number}.log"
+        result = folder / f"{number}.result"
+        if not result.is_file():
+            problems.append(f"{number} did not run to its end (no {number}.result): {name}")
+        elif result.read_text().strip() != "pass":
+            log = folder / f"{number}.log"
             lines = log.read_text().strip().splitlines() if log.is_file() else ["no log"]
             said = [line for line in lines if line.startswith("FAIL")][:2] + lines[-1:]
-            failed.append(f"{result.stem}.log: " + " / ".join(" ".join(line.split()) for line in said))
-    return len(results), failed
+            problems.append(f"{number} failed: {name}: " + " / ".join(" ".join(line.split()) for line in said))
+    return len(numbers), problems
 
 
 def main():
@@ -248,20 +262,46 @@ def main():
     read_only = [tile_flow / "final.def", own_folder]
     missing = [shown(source) for _, source, _ in plan if not source.is_file()]
     missing += [shown(path) for path in read_only if not path.exists()]
-    if missing:
+
+    # Only a build that signed off at both levels and passed every own check is handed off.
+    reports, unsigned, checks_run, checks_failed = {}, [], 0, []
+    for level, design, _, signoff in levels:
+        path = Path(signoff) / "report.json"
+        if not path.is_file():
+            continue
+        try:
+            reports[design] = read_report(path)
+        except Failure as failure:
+            unsigned.append(str(failure))
+            continue
+        if (verdict := reports[design].get("verdict")) != "PASS":
+            unsigned.append(f"{design} ({level}): verdict {verdict}, not PASS, in {shown(path)}")
+    if own_folder.is_dir():
+        checks_run, checks_failed = own_checks(own_folder)
+
+    if missing or unsigned or checks_failed:
         for path in missing:
             print(f"missing  {path}")
-        print(f"HANDOFF FAIL: {len(missing)} expected file{'s are' if len(missing) > 1 else ' is'} missing; nothing was copied")
+        for line in unsigned:
+            print(f"sign-off  {line}")
+        for line in checks_failed:
+            print(f"own check  {line}")
+        reasons = []
+        if missing:
+            reasons.append(f"{len(missing)} expected file{'s are' if len(missing) > 1 else ' is'} missing")
+        if unsigned:
+            reasons.append(f"sign-off did not pass at {len(unsigned)} level{'s' if len(unsigned) > 1 else ''}")
+        if checks_failed:
+            reasons.append("the own checks did not all run and pass")
+        print(f"HANDOFF FAIL: {', '.join(reasons)}; nothing was copied")
         return 1
     if out.exists() and any(out.iterdir()) and not (out / "manifest.tsv").is_file():
         print(f"HANDOFF FAIL: {out} exists and holds no manifest.tsv, so it is not a hand-off to replace")
         return 1
 
     try:
-        reports = {design: read_report(Path(signoff) / "report.json") for _, design, _, signoff in levels}
         bands = check_bands(tile_flow / "views" / f"{tile_design}.lef", tile_flow / "final.def", tile_design)
         print(f"M6 bands: {bands}")
-        checks_run, checks_failed = own_checks(own_folder)
         commit = checkout_commit()
     except Failure as failure:
         print(f"HANDOFF FAIL: {failure}")
@@ -335,15 +375,10 @@ def main():
                      + ", ".join(drifted)))
     for _, design, _, signoff in levels:
         report = reports[design]
-        if report.get("verdict") != "PASS":
-            print(f"NOTE  the sign-off verdict of {design} is {report.get('verdict')}, not PASS")
         header.append(f"# Sign-off verdict of {design}: {report.get('verdict')} "
                       f"({shown(Path(signoff) / 'report.json')}, signoff {report.get('version')})")
-    header.append(f"# Own checks ({shown(own_folder)}): {checks_run - len(checks_failed)} of {checks_run} pass"
-                  + ("" if not checks_failed else "; failed: " + "; ".join(checks_failed)))
+    header.append(f"# Own checks ({shown(own_folder)}): all {checks_run} pass")
     header.append(f"# Reserved M6 tracks: {bands}.")
-    if checks_failed:
-        print(f"NOTE  own checks failed: {'; '.join(checks_failed)}")
     header.append("# Not handed off: sign-off's ir/*.current.csv (current in each grid segment, for EM, not "
                   "per-instance drop) and ir/*.tcl (the solver's script).")
     columns = ("file", "sha256", "bytes", "stage", "source", "commit", "commit_from", "note")

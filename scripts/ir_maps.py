@@ -4,9 +4,7 @@ import argparse
 import csv
 import json
 import re
-import shutil
 import struct
-import subprocess
 import sys
 import tomllib
 import zlib
@@ -33,6 +31,7 @@ GLYPH_SCALE = 2
 COLOURS = np.array([(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)], float)
 OVER = (220, 30, 30)
 EMPTY = (205, 205, 205)
+RAMP_STEPS = 64
 
 # 5 x 7 glyphs, one hex byte a row, bit 4 at the left
 GLYPHS = {
@@ -152,14 +151,24 @@ def paint(worst, size, extent, box, value):
     return first_row, last_row, first_column, last_column
 
 
-def colour(values, bound):
-    position = np.clip(np.nan_to_num(values) / bound, 0, 1) * (len(COLOURS) - 1)
+# Palette
+def ramp(steps):
+    position = np.linspace(0, len(COLOURS) - 1, steps)
     low = np.minimum(position.astype(int), len(COLOURS) - 2)
-    blend = (position - low)[..., None]
-    image = COLOURS[low] * (1 - blend) + COLOURS[low + 1] * blend
+    blend = (position - low)[:, None]
+    return np.rint(COLOURS[low] * (1 - blend) + COLOURS[low + 1] * blend).astype(np.uint8)
+
+
+RAMP = ramp(RAMP_STEPS)
+PALETTE = np.vstack([np.array([(255, 255, 255), (0, 0, 0), EMPTY, OVER], np.uint8), RAMP])
+
+
+def colour(values, bound):
+    step = np.rint(np.clip(np.nan_to_num(values) / bound, 0, 1) * (RAMP_STEPS - 1)).astype(int)
+    image = RAMP[step]
     image[values > bound] = OVER
     image[np.isnan(values)] = EMPTY
-    return image.astype(np.uint8)
+    return image
 
 
 def text(image, left, top, line, scale=GLYPH_SCALE):
@@ -226,25 +235,28 @@ def draw(worst, bound, title, boxes=()):
     return image
 
 
+def packed(colours):
+    colours = colours.astype(np.uint32)
+    return (colours[..., 0] << 16) | (colours[..., 1] << 8) | colours[..., 2]
+
+
 def write_png(path, image):
+    """An indexed-colour PNG (colour type 3) with PALETTE, which is small enough to commit as it is."""
     height, width, _ = image.shape
-    raw = b"".join(b"\0" + image[row].tobytes() for row in range(height))
+    keys, first = np.unique(packed(PALETTE), return_index=True)
+    pixels = packed(image)
+    found = np.minimum(np.searchsorted(keys, pixels), len(keys) - 1)
+    if not (keys[found] == pixels).all():
+        raise Failure(f"{path}: the picture has a colour outside the palette")
+    index = first[found].astype(np.uint8)
+    raw = b"".join(b"\0" + index[row].tobytes() for row in range(height))
 
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
 
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
-                     + chunk(b"IEND", b""))
-
-
-def shrink(path):
-    if shutil.which("pngquant") is None:
-        raise Failure("pngquant is not installed")
-    result = subprocess.run(["pngquant", "--force", "--strip", "--output", str(path), "32", "--", str(path)],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise Failure(f"pngquant exit {result.returncode} on {path}: {result.stderr.strip()}")
+    header = struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"PLTE", PALETTE.tobytes())
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 # Tile instances at the top
@@ -389,7 +401,6 @@ def tiles(options, folder, out):
             out.mkdir(parents=True, exist_ok=True)
             picture = out / f"{options.level}_{net}_ir.png"
             write_png(picture, draw(grid, whole_mv, title, framed))
-            shrink(picture)
         except Failure as failure:
             print(f"FAIL  {net} {failure}")
             failures += 1
@@ -439,7 +450,6 @@ def main():
             out.mkdir(parents=True, exist_ok=True)
             picture = out / f"{options.level}_{net}_ir.png"
             write_png(picture, draw(binned(points, scaled, extent)[0], bound, title))
-            shrink(picture)
         except Failure as failure:
             print(f"FAIL  {net} {failure}")
             failures += 1

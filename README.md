@@ -89,15 +89,33 @@ rail's drop in about a minute, for judging a grid before a full run.
 `make signoff` into `build/handoff` (`HANDOFF_OUT`): both levels' GDS,
 abstract LEF, Liberty, SPEF and mean clock arrival at SS, TT and FF, netlists, constraints by
 mode, IR maps and per-instance drop data, and sign-off's verdicts, with a
-`manifest.tsv` of each file's SHA-256, stage and commit. It rebuilds nothing,
-and it fails, naming them, if an expected file is missing, if a file is not
-the one sign-off read, or if the tile's LEF covers a reserved M6 band.
+`manifest.tsv` of each file's SHA-256, stage and commit. It rebuilds nothing.
+It hands off only a build that signed off, so it fails with HANDOFF FAIL,
+names each cause and writes nothing if the sign-off verdict in `report.json`
+is not PASS at both levels, if an own check failed or did not run, if an
+expected file is missing, if a file is not the one sign-off read, or if the
+tile's LEF covers a reserved M6 band.
+
+`make pictures` copies the pictures that `runs/` keeps from the build and
+cuts each to 32 colours with pngquant. They are the placed and finished
+layouts that the flow's place and finish stages draw
+(`build/rat_top/reports/4_place.png` and `final.png` become
+`runs/rat_top_place.png` and `runs/rat_top_final.png`, and likewise for the
+tile) and the IR maps from each level's views. The target rebuilds nothing,
+is not part of `make signoff` or `make ci`, and copies nothing if a picture
+is missing. The IR maps need no compressor in `make signoff`, because
+`scripts/ir_maps.py` writes them with a fixed palette of 68 colours.
+`scripts/setup.sh` installs the Debian packages (make, rsync, xvfb,
+python3-pip and pngquant) and the Python packages (pytest and NumPy) that
+the checks and `make pictures` use, and CI runs it first. Without pngquant,
+`make pictures` fails and says to run `scripts/setup.sh` or install the
+Debian package pngquant.
 
 Tools that the project needs, all used where they are installed: `signoff`
 (the sign-off command; only its SIGNOFF PASS counts as signed off), Yosys
 with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog,
-the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3 with pytest
-(CI installs it), and pngquant for the committed pictures.
+the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3 with NumPy
+and pytest, and pngquant for `make pictures`.
 
 ## Repository
 
