@@ -58,11 +58,13 @@ close $file
 set powered [llength [lmap power [dict values $powers] {expr {$power > 0 ? 1 : [continue]}}]]
 set listed 0
 set total_w 0.0
+# The database escapes brackets in names (read_data\[0\]), the report does not.
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  regsub -all {\\} $name {} key
   set power 0.0
-  if {[dict exists $powers $name]} {
-    set power [dict get $powers $name]
+  if {[dict exists $powers $key]} {
+    set power [dict get $powers $key]
     if {$power > 0} {
       incr listed
     }
