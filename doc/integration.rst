@@ -10,11 +10,13 @@ The block has one supply (VDD and VSS, 0.7 V at TT), routes its signals up to
 M7 and carries only power on M8 and M9. Its abstract obstructs every layer
 from M1 to M9 over the whole outline, so nothing of the chip is routed across
 it. Views are given at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-0 C). The design is signed off by run R24, and what is still open is listed
-at the end of this note.
+0 C). This note is for release 1.0.1, built by run R26. What is still open
+is listed at the end.
 
-Figures below come from run R24, the current release build, unless another
-run is named. The design itself is described in the Specification of the
+Release 1.0.1 rebuilt the databases of release 1.0 (run R24) with the same
+scripts and gave the same sign-off figures, so figures below that name R24
+hold for R26 too. Only the top's timing models changed, in their clock tree
+paths (section Clocks). The design itself is described in the Specification of the
 register alias table and its ports in the Interface of the register alias
 table.
 
@@ -163,24 +165,33 @@ positive-edge clocks, asynchronous to each other. There is no generated or
 divided clock inside. The block gates its own clocks with the kit's
 integrated clock gate, and ``scan_en`` opens every gate.
 
-The insertion delay from each clock pin is given by the views. The mean
-arrival at the top's own registers is in
-``build/rat_top/views/rat_top_SS.clock`` (and ``_TT``, ``_FF``, also in the
-hand-off), and the
-Liberty models carry the ``min_clock_tree_path`` and ``max_clock_tree_path``
-of each clock pin. All are taken without a
-driving cell. Rising edges, in ps:
+The insertion delay from each clock pin is given by the views. The Liberty
+models carry the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin, the earliest and latest arrival over every register of the block,
+the tiles' registers included. The mean arrival at the top's own registers
+is in ``build/rat_top/views/rat_top_SS.clock`` (and ``_TT``, ``_FF``, also
+in the hand-off). All are taken without a driving cell, and the tree paths
+without derate. Rising edges, in ps:
 
 ===========  ======  ============  ==============  ==============  ===============
-clock (R24)  corner  mean arrival  min tree path   max tree path   pin capacitance
+clock (R26)  corner  mean arrival  min tree path   max tree path   pin capacitance
 ===========  ======  ============  ==============  ==============  ===============
-``clk``      SS      403.7         351.0           225.0 (wrong)   11.6 fF
-``clk``      TT      290.3         254.7           175.1 (wrong)   11.8 fF
-``clk``      FF      225.2         194.7           147.1 (wrong)   12.1 fF
+``clk``      SS      403.7         351.0           514.5           11.6 fF
+``clk``      TT      290.3         254.7           383.4           11.8 fF
+``clk``      FF      225.2         194.7           308.7           12.1 fF
 ``pclk``     SS      170.7         145.8           183.6           12.3 fF
 ``pclk``     TT      124.6         107.8           133.3           12.3 fF
 ``pclk``     FF      97.8          85.4            104.1           12.4 fF
 ===========  ======  ============  ==============  ==============  ===============
+
+The earliest ``clk`` register is one of the top's own and the latest is
+inside a tile, whose own tree adds 289.5 ps at SS behind its clock pin.
+``write_timing_model`` leaves that part out of the max path and wrote 225.0
+ps at SS in release 1.0, below the minimum. The views step therefore sets
+both paths of a clock from the timer wherever the tool is more than 0.5 ps
+off (``flow/clock_tree_path.tcl``), which it did for ``clk`` in the three
+top models, and the Liberty comment says so. The tile's models and the
+top's ``pclk`` agree with the timer as written.
 
 The chip's tree should clock the block's ``clk`` pin early by the mean
 arrival, so that the block's registers and the chip's registers at the
@@ -195,14 +206,6 @@ over the top's own registers and 480.3 ps over the tiles' at SS, 41.9 ps
 later, and 239.3 against 261.3 ps at FF. Flat timing passed at every corner
 in both modes (worst setup +6.4 ps at SS, worst hold +6.5 ps at FF, both
 inside a tile).
-
-Note that the ``max_clock_tree_path`` of ``clk`` is below its own minimum
-and below the mean in all three models of R24: 225.0, 175.1 and 147.1 ps
-rise and 247.3, 187.7 and 155.2 ps fall at SS, TT and FF. In R20 only the FF
-model was wrong. Sign-off's clock check of R24 found port registers at up to
-331.2 ps at TT and 255.9 ps at FF with a BUFx2 driving the pin, so these
-figures cannot be right. Use the mean from the ``.clock`` file at every
-corner until the models are made again.
 
 Sign-off times the ports with a BUFx2 driving every input, clocks included,
 and then reads the mean ``clk`` arrival as 450.8 ps at SS, 318.8 ps at TT and
@@ -384,25 +387,24 @@ signoff`` into ``build/handoff/``:
   commit.
 
 From a clean checkout, ``make signoff`` and then ``make handoff`` rebuild all
-of it. In R24, ``make signoff NUM_THREADS=14 TOP_THREADS=12
+of it. ``make handoff`` refuses a build in which a level's sign-off verdict
+is not PASS or an own check failed or did not run, and then writes nothing.
+In R26, ``make signoff NUM_THREADS=14 TOP_THREADS=12
 BANK_SIGNOFF_THREADS=3 SIGNOFF_ARGS=--record``, run in a fresh clone of
-commit 7e7aca7 with an empty build folder and the locked limits beside it,
-ended with ``signoff: every part passed`` 1 h 54 min 35 s after the start on
-15 cores. The tile's views were done after 1 h 0 min 47 s, the top's flow
-took 29 min 48 s, the top's sign-off 827 s on 12 threads and the project's
-own checks about 9 min. R20 took 6 h 5 min with the same thread counts, but
-most of the saving is the machine: R24's ran the tile's unchanged routing
-stage 3.1 times as fast (1,789 s against R20's 5,558 s, both on 14 threads).
+commit f030627 with an empty build folder, an empty HOME and the locked
+limits beside it, ended with ``signoff: every part passed`` 3 h 1 min
+after the start on 15 cores, which other runs shared (R24 took 1 h 54 min
+alone).
 
 What is open
 ------------
 
-The design is signed off. R24 gave SIGNOFF PASS for the tile (27 checks
+The design is signed off. R26 gave SIGNOFF PASS for the tile (27 checks
 passed) and the top (29 passed) in both modes, with the locked limits beside
 it and the lock and goals passing. Flat timing of the whole hierarchy passed,
-and so did every one of the project's own checks. A sign-off of R24 with
-``--release`` gave SIGNOFF PASS for the tile (28 passed) and
-SIGNOFF PASS for the top (30 passed). Two items stay open:
+and so did every one of the project's own checks. A sign-off of R26 with
+``--release`` gave SIGNOFF PASS for the tile (28 passed) and the top
+(30 passed). These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +414,21 @@ SIGNOFF PASS for the top (30 passed). Two items stay open:
      - figure
      - run
      - recorded in
-   * - ``max_clock_tree_path`` of ``clk`` in the top's models
-     - below the minimum at every corner: 225.0 ps against 351.0 ps at SS,
-       175.1 against 254.7 ps at TT, 147.1 against 194.7 ps at FF (R20: at
-       FF only)
-     - R24
-     - not in ``signoff/pending``
    * - scan capture
      - not simulated; the shift simulation passed every chain
-     - R24
+     - R26
      - the shift simulation's log
+   * - missing resets that the reset simulation cannot see
+     - ``next_id``, ``oldest``, the sticky restore and commit error flags
+       and the valids that feed them stay unknown until traffic arrives,
+       since the simulation sends none
+     - R25
+     - run record R25
+   * - the tile's control mutant 90 (lost reset of ``grp_valid_q``)
+     - caught only by the tile's own bench, which a release does not count;
+       19 of 20 at a release against 14
+     - R26
+     - run record R26
 
 The registers on the top's port paths, the one miss of R20, now lie within
 the specification's 30 ps of the mean clock arrival. Sign-off's clock check

@@ -850,11 +850,18 @@ of the placed design against this document (utilization, channel widths,
 keep-outs, pin sides, the MY orientation of the east column, reserved M6
 bands, chains and routing layers). Further scripts report the SLVT share, the
 skew at port registers and each level's cell count against 26,000 and 10,000.
-Every script must be seen to fail once on a bad input. The run records show
-this only for the target check (port registers in R14, R15 and R20) and flat
-timing (hold in R13 to R15), which failed on real misses. No record shows
-the scan shift simulation, the reset simulation or the floorplan check
-failing on a deliberately bad input.
+Every script must be seen to fail once on a bad input. The target check
+failed on real misses of the port registers (R14, R15 and R20) and flat
+timing on hold (R13 to R15). CI runs the floorplan check a second time with
+the wrong top routing layer and expects it to fail, and the model's tests run
+the IR map check on small cases in ``tests/cases/ir_maps`` that must fail (a
+drop over the limit, an unparsed line). The scan shift simulation failed on
+a tile chain list with two neighbours exchanged or one flip-flop left out,
+and the reset simulation on RTL without the reset of the top's group valid
+(both in R25). The reset simulation sends no group, APB read, restore or
+commit, so it cannot see a missing reset on ``next_id``, ``oldest``, the
+sticky error flags or the checkpoint control's restore and commit valids,
+which only such traffic would show.
 
 The RTL is frozen from the release that first took both levels to GDS (runs
 R08 and R09). Since then only the physical implementation has changed. The die

@@ -297,3 +297,30 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - 1,162.7
+   * - R25 (r25_rebuild_1_0.rst)
+     - both
+     - release 1.0 rebuilt from an empty build on the installed tools; SIGNOFF PASS at both levels with R24's figures, but the IR map check failed without pngquant and the hand-off of 1.0 still wrote its files
+     - +6.4 tile, +55.1 top
+     - 0
+     - +6.5 tile, +16.2 top (FF)
+     - 0
+     - 0 (router); DRC passes
+     - 3,463 tile, 1,162.7 top
+   * - R26 (r26_release_1_0_1.rst)
+     - ``rat_bank``
+     - release run of 1.0.1 from an empty build; R24's tile again, SIGNOFF PASS, release bars pass; the models kept as written
+     - +6.4
+     - 0
+     - +6.5
+     - 0
+     - 0 (router); DRC passes
+     - 3,463
+   * - R26 (r26_release_1_0_1.rst)
+     - ``rat_top``
+     - the same run; SIGNOFF PASS, every own check passes, the top's clock tree paths set from the timer
+     - +55.1
+     - 0
+     - +16.2 (FF), +40.6 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,162.7
