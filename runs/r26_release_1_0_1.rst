@@ -49,7 +49,7 @@ machine.
 Then, in the same clone, ``signoff run --release`` at both levels, ``make
 handoff``, ``make top-grid-trial`` and one stage alone, and ``.ci/run`` in a
 fresh clone of its own. R25 shared the machine until 23:36, and CI ran beside
-it from 23:43 to 23:55, so the run's times are longer than R24's.
+the run from 23:43 to 23:55.
 
 Clock tree paths of the top's models
 ------------------------------------
@@ -65,12 +65,12 @@ clocks:
   (the top's min of 350.98 ps at SS is the derated 333.43 ps / 0.95).
 * At the tile, both paths are the timer's to the hundredth of a ps.
 * At the top, the min is the timer's earliest arrival, a top register
-  (``u_apb_reader.step[3]`` at SS, rising). The latest register is inside a tile:
-  the timer gives 225.04 ps of network latency to ``u_bank_0/clk`` and
+  (``u_apb_reader.step[3]`` at SS, rising). The latest register is inside
+  a tile: the timer gives 225.04 ps of network latency to ``u_bank_0/clk`` and
   289.47 ps of the tile's own tree from its model, 514.51 ps in all. The
   model wrote only the 225.04 ps.
 
-A top of three flip-flops and a two-flip-flop block, written and read the
+A top of two flip-flops and a block of two, written and read the
 same way in a scratch folder, shows the same: the block's model gave 67.66
 ps as its max path, the timer 44.85 + 67.66 = 112.51 ps at the top, and the
 top's model 44.85 ps. So the tool finds the right endpoint from correct
@@ -128,8 +128,8 @@ IR maps and hand-off
 ``scripts/ir_maps.py`` now writes each map as a palette PNG with zlib, and
 cutting the copies in ``runs/`` to 32 colours is ``make pictures``, outside
 ``make signoff``. ``scripts/setup.sh`` installs pngquant with the other
-packages, and ``.ci/run`` calls it. The check is seen failing in the model's
-tests on ``tests/cases/ir_maps`` (an unparsed line, a tile instance over 3%)
+packages, and ``.ci/run`` calls it. The check is seen failing in the tests
+that ``make ci`` runs, on ``tests/cases/ir_maps`` (an unparsed line, a tile instance over 3%)
 and passing on the good cases, and R25 shows it passing on real sign-off
 data without pngquant. In R26 it gave:
 
@@ -152,7 +152,8 @@ Tile mutants and coverage in CI
 -------------------------------
 
 ``ci-rtl`` now runs ``lock,design,bench,mutants,coverage`` at the tile too.
-The tile's draw left one control mutant, as in R20 and R24::
+With the top's bench alone, the tile's draw leaves one control mutant, as
+in R20 and R24::
 
    survivor 90 (control): rtl/rat_bank.sv:101: rst_q stuck at 0 as the condition of 'if (rst_q) begin', in the logic of grp_valid_q
 
@@ -178,7 +179,8 @@ machine). The top's mutants took 547 s of it and the tile's 82 s::
            note: all: 100.0% by the design's own bench alone, which is what binds at a release
            note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
-@@CI_FINAL@@
+On the commit with this record, 6eb19cd, ``.ci/run`` in a fresh clone with
+an empty HOME ended ``CI PASS`` in 359 s on an otherwise idle machine.
 
 Release bars
 ------------

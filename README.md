@@ -39,6 +39,9 @@ What changed from 1.0 (run records R25 and R26):
   every own check ran and passed.
 * CI runs mutants and coverage at the tile too, and a bench of the tile
   alone catches the mutant that the top's bench could not reach.
+* `make top-grid-trial` matches the power report's instance names to the
+  database's again. It stopped on R26's top before this fix, which came
+  after the release commit and is not part of `make signoff`.
 * The documents describe the design as built.
 
 ## Targets and results
@@ -83,7 +86,9 @@ through `signoff` at both levels, the tile's flow through global placement,
 the floorplan and scan target check, and `signoff run --early` on both
 levels. The die-area goals need the layout, so `make signoff` judges the
 goals. CI first runs `scripts/setup.sh`, which installs the Debian and
-Python packages that the checks use. @@CIFINAL@@
+Python packages that the checks use. On a fresh clone of 6eb19cd with an empty
+HOME on 15 cores, CI took 359 s (R26), with mutants and coverage at both
+levels.
 
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
 views (`build/rat_bank/views`, `build/rat_top/views`), runs the sign-off of
