@@ -963,8 +963,8 @@ buffers on the new flip-flops' data, 20 cells in all.
    * - ``u_apb_slave.request_write``, ``request_clear[0]``,
        ``request_clear[1]`` (``SDFHx1``)
      - ``pclk``
-     - the write's direction and clear bits, on the request word's gated
-       clock
+     - the write's direction and clear bits, on a leaf of the request
+       word's gated clock
    * - ``eco_request_write`` (``INVx1``), ``eco_write_response``
        (``OR2x2``)
      - ``pclk``
@@ -987,9 +987,12 @@ buffers on the new flip-flops' data, 20 cells in all.
 register, clock-gate and port names and by tracing a few gates from them, so
 it does not depend on the names of synthesized gates. Each new cell starts
 at the mean place of the pins it connects and is legalized with every frozen
-cell locked, so no frozen cell moves. The three flip-flops hang on the gated
-clock of ``u_apb_slave.u_address_gate``, which the ``pclk`` tree already
-drives. They are stitched into chain 19, the top's ``pclk`` chain, between
+cell locked, so no frozen cell moves. The three flip-flops then take their
+clock from the leaf net of ``u_apb_slave.u_address_gate``'s tree whose
+flip-flops lie nearest to them, beside the request word's own flip-flops.
+Hung on the gate's output itself (R27's first version), they took ``pclk``
+44.4 ps before the mean at SS, and their load on the gate made the request
+word 33.5 ps later than in the frozen top. They are stitched into chain 19, the top's ``pclk`` chain, between
 ``u_apb_slave.prdata[3]`` and ``prdata[4]``, its neighbours nearest to them,
 and the chain list is written again. Only the nets whose pins changed are
 rerouted, by incremental global and detailed routing. ``flow/eco_timing.tcl``

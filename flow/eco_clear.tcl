@@ -244,17 +244,47 @@ foreach load $pwrite_loads {
   move_pin {*}$load $refused_write
 }
 
-# Three scan flip-flops on the request word's clock gate
+# Three scan flip-flops under the request word's clock gate
+# Their clock pins are joined after placement, to the nearest leaf net of
+# the gate's tree. Hung on the gate's output itself (R27), they took pclk
+# 44.4 ps before the mean at SS, and their load on the gate made the
+# request word's ten flip-flops 33.5 ps later than in the frozen top.
 set request_write_n [new_net eco_request_write_n]
 set request_clear_n(0) [new_net eco_request_clear_n_0]
 set request_clear_n(1) [new_net eco_request_clear_n_1]
 set new_flops [list \
   [new_cell SDFHx1_$primary [db_name "u_apb_slave.request_write$flop_suffix"] \
-    [list CLK $address_clock D $pwrite SE $scan_enable QN $request_write_n]] \
+    [list D $pwrite SE $scan_enable QN $request_write_n]] \
   [new_cell SDFHx1_$primary [db_name "u_apb_slave.request_clear\[0\]$flop_suffix"] \
-    [list CLK $address_clock D $pwdata(0) SE $scan_enable QN $request_clear_n(0)]] \
+    [list D $pwdata(0) SE $scan_enable QN $request_clear_n(0)]] \
   [new_cell SDFHx1_$primary [db_name "u_apb_slave.request_clear\[1\]$flop_suffix"] \
-    [list CLK $address_clock D $pwdata(1) SE $scan_enable QN $request_clear_n(1)]]]
+    [list D $pwdata(1) SE $scan_enable QN $request_clear_n(1)]]]
+
+# Leaf nets of a clock net's tree: the nets below it, through buffers, that
+# drive flip-flops
+proc clock_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend leaves {*}[clock_leaves [pin_net $inst Y]]
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+set address_leaves [clock_leaves $address_clock]
+if {[llength $address_leaves] == 0} {
+  error "the request word's clock gate has no leaf net with flip-flops"
+}
 
 # Response data of a write is 0
 # The frozen write decode reaches prdata's D gates on one net, the output of
@@ -493,6 +523,38 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# The new flip-flops' clock: the leaf net of the address gate's tree whose
+# flip-flops lie nearest to them, measured from their mean place
+set x 0
+set y 0
+foreach flop $new_flops {
+  lassign [$flop getLocation] fx fy
+  set x [expr {$x + $fx}]
+  set y [expr {$y + $fy}]
+}
+set flops_x [expr {$x / [llength $new_flops]}]
+set flops_y [expr {$y / [llength $new_flops]}]
+set request_clock "NULL"
+foreach leaf $address_leaves {
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $flops_x) + abs($iy - $flops_y)}]
+    if {$request_clock == "NULL" || $distance < $best_clock_distance} {
+      set request_clock $leaf
+      set best_clock_distance $distance
+    }
+  }
+}
+foreach flop $new_flops {
+  [$flop findITerm CLK] connect $request_clock
+}
+utl::info FLW 207 [format "New flip-flops' clock: leaf net %s of %d under the address gate, its nearest flip-flop %.2f um away." \
+  [$request_clock getName] [llength $address_leaves] [expr {$best_clock_distance / double([$block getDbUnitsPerMicron])}]]
 
 set moved 0
 foreach inst [$block getInsts] {

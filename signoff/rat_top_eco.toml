@@ -108,10 +108,12 @@ reason = "the APB reset enters one rat_reset_sync in pclk and one in clk for the
 [power]
 workload = "test=power_virus"
 
-# The ECO's own goals, from the figures of run R27: the 17 cells of the edit,
-# one slew repair buffer and two hold buffers; no frozen cell moved, removed
-# or resized; the 38 nets of the edit, the 5 of the repair and the
-# neighbours that the router rerouted with them, 85 in all.
+# The ECO's own goals, from the figures of the ECO stage with the new
+# flip-flops on a leaf of the address gate's tree (run R28's development
+# build): the 17 cells of the edit, one slew repair buffer and two hold
+# buffers; no frozen cell moved, removed or resized; the 38 nets of the
+# edit, the 6 of the repair and the neighbours that the router rerouted
+# with them, 76 in all.
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -130,4 +132,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 85
+max = 76
