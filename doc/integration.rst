@@ -10,18 +10,18 @@ The block has one supply (VDD and VSS, 0.7 V at TT), routes its signals up to
 M7 and carries only power on M8 and M9. Its abstract obstructs every layer
 from M1 to M9 over the whole outline, so nothing of the chip is routed across
 it. Views are given at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-0 C). This note is for release 1.1, whose top was built by run R27. What
+0 C). This note is for release 1.1, built and signed off by run R28. What
 is still open is listed at the end.
 
 Release 1.1 is release 1.0.1 with ECO 1, which makes the APB register
 ``ERROR`` write-one-to-clear (section APB registers). The tile is release
 1.0.1's, unchanged. The top is release 1.0.1's routed top with 20 cells
-added and 85 nets rerouted, and no cell moved or removed. Its outline, pins,
+added and 76 nets rerouted, and no cell moved or removed. Its outline, pins,
 pin order and supply are unchanged, so the chip sees only the top's views
 change: its netlist, Liberty, SPEF, GDS and mode constraints, and the scan
 chain 19. Release 1.0.1 rebuilt the databases of release 1.0 (run R24) with
-the same scripts and gave the same sign-off figures, and R27 rebuilt them
-once more with the same figures, so figures below that name R24 or R26 hold
+the same scripts and gave the same sign-off figures, and R27 and R28 rebuilt
+them once more byte for byte with the same figures, so figures below that name R24 or R26 hold
 for the frozen parts of 1.1. The design itself is described in the
 Specification of the register alias table and its ports in the Interface of
 the register alias table.
@@ -381,7 +381,7 @@ modes). Lengths were counted from ``build/rat_top_eco/scan_chains.txt`` and
 ``build/rat_bank/scan_chains.txt``, which also give the order of every chain.
 
 =========================  ====================  ========  ======  ========
-chains (R27)               through               clock     length  out
+chains (R28)               through               clock     length  out
 =========================  ====================  ========  ======  ========
 0, 2, 4, ..., 14 (2b)      bank b, first chain   ``clk``   716     true
 1, 3, 5, ..., 15 (2b+1)    bank b, second chain  ``clk``   717     inverted
@@ -394,7 +394,7 @@ The block holds 12,601 scan flip-flops, 1,433 in each tile and 1,137 in the
 top. ECO 1 added three of them to chain 19, between ``u_apb_slave.prdata[3]``
 and ``prdata[4]``, so that chain grew from 26 flip-flops in release 1.0.1
 to 29 and now returns its pattern inverted. A full load takes 717 shift cycles, 7.2 us at 100 MHz. The project's shift simulation
-(``scripts/scan_shift.py``) shifted every chain of R27's netlist of the
+(``scripts/scan_shift.py``) shifted every chain of R28's netlist of the
 ECO's top with the inversion at every flip-flop and found no flip-flop off a
 chain. It ran no
 capture cycle and no timing, and no test patterns are part of the hand-off.
@@ -430,22 +430,21 @@ BANK_SIGNOFF_THREADS=3 SIGNOFF_ARGS=--record``, run in a fresh clone of
 commit f030627 with an empty build folder, an empty HOME and the locked
 limits beside it, ended with ``signoff: every part passed`` 3 h 1 min
 after the start on 15 cores, which other runs shared (R24 took 1 h 54 min
-alone).
+alone). For release 1.1 (R28) the same command in a fresh clone of aac94fb,
+which also builds the ECO and signs its top off, ended with ``signoff:
+every part passed`` after 2 h 57 min (10,593 s).
 
 What is open
 ------------
 
-Release 1.1 is not signed off. R27 gave SIGNOFF PASS for the ECO's top (30
-checks passed, and 31 with ``--release``), with the locked limits beside it,
-the lock, the frozen comparison and the ECO's goals passing, and the tile
-and the frozen top were rebuilt with SIGNOFF PASS and R26's figures. Flat
-timing of the tiles with the ECO's top passed, and so did every own check
-but one: the pclk port registers lie 44.4 ps from their mean clock arrival
-at SS against the 30 ps target, at ``u_apb_slave.request_clear[1]``, one of
-the ECO's new flip-flops (``signoff/pending``). Since that check failed,
-``make handoff`` refuses the build, and no hand-off of 1.1 exists yet.
-Release 1.0.1's hand-off (R26) stays the last one. The release run of 1.1
-from a fresh clone has not been made. These items stay open:
+Release 1.1 is signed off. In R28, a fresh clone of the release commit
+with an empty build folder and an empty HOME gave SIGNOFF PASS for the tile,
+the frozen top and the ECO's top, every own check passed on all three, the
+release bars passed at all three, and ``make handoff`` handed over the tile
+and the ECO's top. The ECO's new ``pclk`` flip-flops take their clock from a
+leaf of the request word's gated tree, which put the ``pclk`` port registers
+24.3 ps from their mean at SS, against 44.4 ps in R27 and the 30 ps target,
+and ``signoff/pending`` has no row. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -455,20 +454,9 @@ from a fresh clone has not been made. These items stay open:
      - figure
      - run
      - recorded in
-   * - the ECO's ``pclk`` port registers
-     - 44.4 ps from the mean at SS against 30 ps; the fix (a clock buffer
-       of their own) was not run
-     - R27
-     - ``signoff/pending``, run record R27
-   * - release run of 1.1 from a fresh clone, release bars of the tile and
-       frozen top on 1.1, hand-off of 1.1
-     - not made; a fresh clone rebuilt the tile byte for byte and was
-       stopped in the top's flow
-     - R27
-     - run record R27
    * - scan capture
      - not simulated; the shift simulation passed every chain
-     - R27
+     - R28
      - the shift simulation's log
    * - missing resets that the reset simulation cannot see
      - the checkpoint control's restore and commit valids stay unknown

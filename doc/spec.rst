@@ -941,7 +941,7 @@ Cells and placement
 
 The edit adds 17 cells to the top and removes none. The table lists them as
 ``flow/eco_clear.tcl`` creates them. The repair session then added three
-buffers in R27: one on the long ``initialized`` net for slew and two hold
+buffers in R27 and R28: one on the long ``initialized`` net for slew and two hold
 buffers on the new flip-flops' data, 20 cells in all.
 
 .. list-table::

@@ -333,3 +333,12 @@ corner. Area is the standard-cell area of the level's own cells.
      - 0
      - 0 (router); DRC passes
      - 1,165.3
+   * - R28 (r28_release_1_1.rst)
+     - all three (release 1.1)
+     - release run of 1.1 from a fresh clone of aac94fb: tile and frozen top byte for byte as 1.0.1, ECO 1 with its flip-flops on a leaf of the address gate's tree; SIGNOFF PASS rat_bank, rat_top, rat_top_eco, every own check passes (pclk port registers 24.3 ps); release bars and hand-off (see the record)
+     - +55.1
+     - 0
+     - +17.1 (FF), +40.3 (SS)
+     - 0
+     - 0 (router); DRC passes
+     - 1,165.3

@@ -38,11 +38,11 @@ rat_top_eco,core_area_um2,69816
 rat_top_eco,die_area_um2,70854.6
 rat_top_eco,excepted_endpoints,270
 rat_top_eco,exceptions,10
-rat_top_eco,hold_slack_ns,0.016564
+rat_top_eco,hold_slack_ns,0.017075
 rat_top_eco,max_delays_ns,1
 rat_top_eco,period_ns,1.111
 rat_top_eco,power_mw,136.523
-rat_top_eco,setup_slack_ns,0.055195
+rat_top_eco,setup_slack_ns,0.055109
 rat_top_eco,synth_cells,4732
 rat_top_eco,timed_endpoints,8830
-rat_top_eco,wire_length_um,350594
+rat_top_eco,wire_length_um,350585

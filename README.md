@@ -10,23 +10,23 @@ top's own logic (`rat_top`).
 
 <img src="runs/rat_top_eco_final.png" width="160" alt="Routed top level after ECO 1: eight bank tiles beside the central spine, the new cells marked"> <img src="runs/rat_top_eco_cells.png" width="160" alt="ECO 1's new cells, marked, beside the APB logic on the spine">
 
-**Release 1.1: not signed off yet.** Release 1.1 is release 1.0.1 with
-ECO 1, which makes the APB register `ERROR` (0xFF4) write-one-to-clear, so
-that software can clear the sticky bad-restore and bad-commit flags without
-a core reset. The tile is 1.0.1's. The top is 1.0.1's routed top with 20
-cells added by a scripted ECO stage (no cell moved or removed, 85 nets
-rerouted). Its figures come from run R27, on commit 97322fd's scripts and
-patches: SIGNOFF PASS for the ECO's top (30 checks, 31 with `--release`),
-setup +55.2 ps at SS, hold +16.6 ps at FF, IR drops of 1.13% (VDD) and
-1.28% (VSS) against the top's 1.8% share, DRC and LVS clean, and R27's
-rebuild of the tile and the frozen top gave SIGNOFF PASS with R26's figures.
-One own check misses: the ECO's new `pclk` flip-flops take their clock
-44.4 ps before the mean of the `pclk` port registers at SS, against 30 ps
-(`signoff/pending`). `make handoff` therefore refuses the build, and the
-release run of 1.1 from a fresh clone has not been made. Release 1.0.1 (run
-R26, signed off) stays the last hand-off.
+**Release 1.1: signed off (run R28, commit aac94fb).** Release 1.1
+is release 1.0.1 with ECO 1, which makes the APB register `ERROR` (0xFF4)
+write-one-to-clear, so that software can clear the sticky bad-restore and
+bad-commit flags without a core reset. The tile is 1.0.1's. The top is
+1.0.1's routed top with 20 cells added by a scripted ECO stage (no cell
+moved, removed or resized, 76 nets rerouted). In R28 a fresh clone of commit
+aac94fb, with an empty build folder and an empty HOME, rebuilt the tile and
+the frozen top byte for byte (SHA-256 of their final DEF as in R26), built
+the ECO on that top and gave SIGNOFF PASS for all three, with every own
+check passing on each; `signoff run --release` passed at all three levels
+and `make handoff` handed over the tile and the ECO's top. The ECO's top:
+setup +55.1 ps at SS, hold +17.1 ps at FF, `pclk` port registers 24.3 ps
+from their mean (target 30 ps), IR drops of 1.13% (VDD) and 1.28% (VSS)
+against the top's 1.8% share, DRC and LVS clean. `signoff/pending` has no
+row.
 
-What changed from 1.0.1 (run record R27):
+What changed from 1.0.1 (run records R27 and R28):
 
 * `ERROR` is write-one-to-clear. A write to 0xFF4 uses the read's handshake
   and completes after its clear has taken effect. A refused restore or
@@ -35,8 +35,8 @@ What changed from 1.0.1 (run record R27):
   flags).
 * The change is an ECO: the RTL, testbench and model changes are patches in
   `eco/`, which `make eco-tree` applies to a copy under `build/eco`; the
-  frozen files are untouched, and `make` rebuilds 1.0.1's databases (the
-  tile came out byte for byte in a fresh clone). `flow/eco_clear.tcl` edits
+  frozen files are untouched, and `make` rebuilds 1.0.1's databases byte
+  for byte (R28). `flow/eco_clear.tcl` edits
   the frozen routed top, and `flow/eco_timing.tcl` repairs slew and hold;
   `signoff/rat_top_eco.toml` signs the result off with the same locked
   limits, a `[frozen]` table and goals on the cells and nets it changes.
@@ -52,8 +52,8 @@ What changed from 1.0.1 (run record R27):
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +6.4 ps, top +55.1 ps, ECO's top +55.2 ps (sign-off, extracted); flat with the ECO's top +6.4 ps (inside a tile) | R26, R27 |
-| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +16.2 ps at FF; ECO's top +16.6 ps at FF, +19.0 ps at TT, +24.6 ps at SS; flat with the ECO's top +6.5 ps at FF, +17.1 ps at TT, +24.6 ps at SS, +16.5 ps in shift mode | R26, R27 |
+| clock | 1.111 ns (900 MHz) at SS, 5% OCV, 33 ps uncertainty | tile +6.4 ps, top +55.1 ps, ECO's top +55.1 ps (sign-off, extracted); flat with the ECO's top +6.4 ps (inside a tile) | R28 |
+| hold | 8 ps uncertainty, at FF too | tile +6.5 ps at FF; top +16.2 ps at FF; ECO's top +17.1 ps at FF, +28.3 ps at TT, +40.3 ps at SS; flat with the ECO's top +6.5 ps at FF, +17.1 ps at TT, +28.5 ps at SS, +16.5 ps in shift mode | R28 |
 | throughput | 1 group per cycle under the power virus | 1.000 (1,200 groups, 299 restores) | R26, `test=power_virus` |
 | latency | at most 5 cycles | 4 cycles in every run | R26 |
 | tile size | about 26,000 cells | 24,665 synthesized, 26,548 routed | R01, R26 |
@@ -61,14 +61,14 @@ What changed from 1.0.1 (run record R27):
 | tile utilization | 52% | 51.9% routed (51.4% in logic cells alone, taps and fill left out) | R24 |
 | channels | at most 10 um | 5.18 um tile to spine, 5.16 um between rows | R24 |
 | SLVT share | at most 35% per level | 1.2% tile, 1.0% top (routed) | R24 |
-| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 20.6 ps on `clk` and 22.8 ps on `pclk`; ECO's top 20.2 ps on `clk` and **44.4 ps on `pclk` (miss)** | R26, R27 |
+| port registers | within 30 ps of the mean clock arrival | tile 21.0 ps; top 20.6 ps on `clk` and 22.8 ps on `pclk`; ECO's top 24.3 ps (`pclk`, the larger of its two clocks; 44.4 ps in R27) | R28 |
 | M6 for top-level buses | one third of the tile's tracks | 438 of 1,299 tracks (34%) in six 4.67 um bands | R26 |
 | die area | tile at most 6,898 um2, top at most 70,855 um2 | 6,897.6 um2 and 70,854.6 um2 | R26 (as R24) |
-| power under the power virus | none | tile 15.88 mW, whole block 136.6 mW at TT | R26 (as R24) |
-| ECO 1 | no frozen cell moved or removed | 20 cells added, 0 moved, removed or resized, 85 nets rerouted | R27 |
-| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 1.14% VDD and 1.28% VSS (share 1.8%), at the virus power; whole drop 1.47% VDD and 1.83% VSS, 1.83% and 2.29% at 1.25 times it | R26 (as R24) |
-| mutants | 26 of 30, 14 of 20 in control | ECO's top 30 of 30, 20 of 20 in control, and its four hand-made mutants of the new logic caught (R27); top 30 of 30, 20 of 20 in control; tile 30 of 30, 20 of 20 in control with its own reset bench, 19 of 20 with the top's bench alone, which is what a release counts | R26 |
-| coverage | 90% lines and branches | tile 100% lines and branches, top 100% lines and 96.7% branches, ECO's top 100% lines and branches | R26, R27 |
+| power under the power virus | none | tile 15.88 mW, whole block 136.6 mW at TT, 136.5 mW with the ECO's top | R26 (as R24), R28 |
+| ECO 1 | no frozen cell moved or removed | 20 cells added, 0 moved, removed or resized, 76 nets rerouted | R28 |
+| static IR drop | 3% per rail at 1.25 times the virus power | tile 0.50% VDD and 0.55% VSS (share 0.6%), top 1.14% VDD and 1.28% VSS (share 1.8%), ECO's top 1.13% VDD and 1.28% VSS, at the virus power; whole drop with the ECO's top 1.47% VDD and 1.83% VSS, 1.83% and 2.29% at 1.25 times it | R26 (as R24), R28 |
+| mutants | 26 of 30, 14 of 20 in control | ECO's top 30 of 30, 20 of 20 in control (R28), and its four hand-made mutants of the new logic caught (R27); top 30 of 30, 20 of 20 in control; tile 30 of 30, 20 of 20 in control with its own reset bench, 19 of 20 with the top's bench alone, which is what a release counts | R26 |
+| coverage | 90% lines and branches | tile 100% lines and branches, top 100% lines and 96.7% branches, ECO's top 100% lines and branches | R26, R28 |
 
 Per-rail IR maps at 1.25 times the virus power are in `runs/`
 (`rat_bank_VDD_ir.png`, `rat_bank_VSS_ir.png`, `rat_top_VDD_ir.png`,
@@ -95,7 +95,8 @@ goals. CI first runs `scripts/setup.sh`, which installs the Debian and
 Python packages that the checks use. On a fresh clone of 6eb19cd with an empty
 HOME on 15 cores, CI took 359 s (R26), with mutants and coverage at both
 levels. On a fresh clone of 97322fd with an empty HOME, CI passed in 299 s
-(R27), with the ECO's checks.
+(R27), with the ECO's checks, and on one of aac94fb in 552 s (R28), beside
+the release run.
 
 `make signoff` rebuilds both levels from this checkout to GDS and hand-off
 views (`build/rat_bank/views`, `build/rat_top/views`), builds ECO 1 on the
