@@ -325,17 +325,17 @@ straight from its pin.
 APB registers
 -------------
 
-From release 1.1 ``ERROR`` is write-one-to-clear: a write to 0xFF4 clears
-the bad-restore flag where ``apb_pwdata[0]`` is 1 and the bad-commit flag
-where ``apb_pwdata[1]`` is 1. Every other write completes at once with
+From release 1.1 ``ERROR`` is write-one-to-clear: a write to 0xFF4 clears the
+bad-restore flag where ``apb_pwdata[0]`` is 1 and the bad-commit flag where
+``apb_pwdata[1]`` is 1. Every other write completes after one wait state with
 ``apb_pslverr`` and has no effect, and address bits 1 and 0 are ignored. A
 read, and a write to ``ERROR``, cross to ``clk`` and back, which takes three
 to four ``pclk`` cycles (Specification of the register alias table, section
 The APB crossing). A write to ``ERROR`` completes only after its clear has
 taken effect, so a read issued after it sees the clear. A refused restore or
 commit at the clear's own edge keeps its flag set. The full map, the exact
-edges and the outcome of every case are in the Interface of the register
-alias table, section APB port. Release 1.0.1 refused every write.
+edges and the outcome of every case are in the Interface of the register alias
+table, section APB port. Release 1.0.1 refused every write.
 
 The interface gives the crossing's edges for simulation, where a clock edge
 within 200 ps of the other clock's edge may count either way. In the built

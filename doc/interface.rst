@@ -50,7 +50,9 @@ port         period      use
 ``presetn``  async, low  APB reset
 ===========  ==========  ================================================
 
-In scan shift every clock runs at 10 ns.
+Either clock can run slower than its period above, at any ratio between the
+two. The rules for an APB reset hold with ``clk`` at its period and ``pclk``
+at its period or slower. In scan shift every clock runs at 10 ns.
 
 Ports
 -----
@@ -130,7 +132,9 @@ Renaming
 
 A source or destination counts only when its op is valid as well
 (``grp_op_valid[i] & grp_src_valid[3*i+j]``, ``grp_op_valid[i] &
-grp_dst_valid[i]``).
+grp_dst_valid[i]``). A group may have no valid op. It is accepted like any
+other and leaves with ``dsp_op_valid`` 0, and with ``grp_ckpt`` it takes a
+checkpoint of the unchanged mapping.
 
 For a group accepted at edge t, the results are loaded at edge t+4, so the
 latency is four cycles. They are:
@@ -260,9 +264,13 @@ APB write to ``ERROR`` and a refused restore or  see Clearing the error flags
 commit
 ===============================================  ===========================================================
 
-Two ops of one group never receive the same allocated register, and an
-allocated register is never current. These are rules of the free list, which
-the table does not check.
+The free list must keep two rules, which the table does not check. Two ops
+of one group never receive the same allocated register. An allocated register
+is never current, neither in the table after the commit and restore of the
+group's own edge nor in a checkpoint that is still live after them. A group
+accepted with a valid restore can therefore be given a register that was
+current only in the groups that this restore cancels. ``alloc_preg`` of an op
+without a counted destination is ignored.
 
 Reset and initialization
 ------------------------
@@ -275,20 +283,22 @@ count edges of the domain's own clock. Let e be the first edge that samples
 * ``grp_ready`` is loaded low at edge e+2, so e+2 is the last edge at which
   a group can be accepted.
 * The core logic is in reset at edges e+3 and later, while ``rst_n`` stays
-  low. A restore or commit sampled at those edges is ignored. A group accepted at e+2 or earlier whose results were not loaded by
-  e+2 is cancelled. ``dsp_valid``, ``rob_valid`` and ``rob_ckpt_valid`` are
+  low. A restore or commit sampled at those edges is ignored. One refused at
+  e+2 leaves no flag, because the reset clears both flags at e+3. A group
+  accepted at e+2 or earlier whose results were not loaded by e+2 is
+  cancelled. ``dsp_valid``, ``rob_valid`` and ``rob_ckpt_valid`` are
   low after edge e+3.
 * Every checkpoint is released, both error flags are cleared, and every entry
   loses its valid and current bits.
 
-Let f be the first edge that samples ``rst_n`` high after the reset. The core
-logic leaves reset at edge f+3 and then writes the initial mapping, in which
-architectural register r maps to the r-th register that the free list can
-hand out (register r at 64 entries). The writes take 11 cycles, from edge
-f+4 to f+14, and the initialization ends at edge f+14. ``grp_ready`` is
-first loaded high at edge f+15. No checkpoint is live during the
-initialization, so a restore or commit sampled then is refused and sets its
-flag.
+Let f be the first edge that samples ``rst_n`` high after the reset. Edge
+f+3 is the first edge out of reset, and the core logic then writes the
+initial mapping, in which architectural register r maps to the r-th register
+that the free list can hand out (register r at 64 entries). The writes take
+11 cycles, from edge f+4 to f+14, and the initialization ends at edge f+14.
+``grp_ready`` is first loaded high at edge f+15. A restore or commit sampled
+from f+3 on is handled as usual, so it is refused and sets its flag while no
+checkpoint is live, which holds through the whole initialization.
 
 A core reset alone leaves the APB port running. A read, or a write to
 ``ERROR``, during the reset or the initialization completes with
@@ -303,9 +313,9 @@ and it clears both flags anyway.
 An APB reset alone leaves the table and the pipeline running. The figures
 are those of the core reset, in ``pclk`` edges: with e the first edge that
 samples ``presetn`` low, ``apb_pready`` is loaded low at edge e+2 and the APB
-logic is in reset at edges e+3 and later while ``presetn`` stays low. It
-leaves reset at edge f+3, f being the first edge that samples ``presetn``
-high. A transfer whose ``apb_pready`` is loaded high at edge e+1 or earlier
+logic is in reset at edges e+3 and later while ``presetn`` stays low. With
+f the first edge that samples ``presetn`` high, f+3 is its first edge out of
+reset. A transfer whose ``apb_pready`` is loaded high at edge e+1 or earlier
 completes normally. One that has not completed by then is abandoned without
 completing. The first transfer after ``presetn`` rises completes normally,
 and its request is raised at edge f+3 at the earliest.
@@ -336,22 +346,25 @@ The port follows the AMBA APB protocol with wait states. A transfer starts
 with a setup cycle (``apb_psel`` high, ``apb_penable`` low) followed by access
 cycles (both high), and completes in the access cycle where ``apb_pready`` is
 high. ``apb_pready`` is high for exactly that one cycle. ``apb_prdata`` and
-``apb_pslverr`` are valid in that cycle. ``apb_pslverr`` is also low while the
-APB logic is in reset and stays low until the first transfer after
-``presetn`` rises completes. At power-up ``apb_pready`` and ``apb_pslverr``
-are undefined until the first APB reset loads them low at its edge e+2. ``apb_prdata`` keeps the value of the last
-completed transfer until the next one completes, and neither reset changes
-it, except that a transfer abandoned by an APB reset may leave its data at
-an edge before the APB logic is in reset (before e+3, see Reset and
-initialization). It is undefined until the first transfer after power-up
-completes. Address bits 1 and 0 are ignored.
+``apb_pslverr`` are valid in that cycle and keep their values until the next
+transfer completes, and a core reset changes neither. An APB reset changes
+them at two edges (see Reset and initialization). Its edge e+2 can load both
+with the response of the transfer that this reset abandons, although it
+loads ``apb_pready`` low. Its edge e+3 loads ``apb_pslverr`` low, and it
+stays low until the next transfer completes. At power-up ``apb_pready`` is
+undefined until the first APB reset loads it low at its edge e+2,
+``apb_pslverr`` until that reset's edge e+3, and ``apb_prdata`` until the
+first transfer completes. Address bits 1 and 0 are ignored.
 
 Reads cross to the core clock and back, which takes a few cycles of each
 clock. A read completes with ``apb_pslverr`` high and data 0 when the core is
 in reset, is initializing, or the address maps to nothing. A write to
 ``ERROR`` crosses in the same way and clears flags (see Clearing the error
-flags). Writes to every other address complete at once with ``apb_pslverr``
-high and ``apb_prdata`` 0, and have no effect.
+flags). Writes to every other address have no effect. The edge that samples
+their first access cycle loads ``apb_pready``, so they complete after one
+wait state with ``apb_pslverr`` high and ``apb_prdata`` 0. When that edge
+lies from e+2 to f+2 of an APB reset, ``apb_pready`` is loaded at f+3
+instead.
 
 ===============  =====================  ===================================================
 address          register               contents
@@ -367,10 +380,13 @@ address          register               contents
 other                                   ``apb_pslverr``
 ===============  =====================  ===================================================
 
-Unused bits read 0. A read returns the register as it stood at one core cycle
-between the request's arrival in the core domain and the acknowledge, so its
-order against groups renamed in that time is free. For ``ERROR`` that cycle
-is given exactly below.
+Unused bits read 0. A read returns the register as it stood after one core
+edge from s+1 to c-1, with s and c found as under Clearing the error flags.
+Its order against groups and against the initialization's writes in that
+time is free. A read served at c = f+15 or f+16 can therefore still show the
+entries that the initialization writes last as invalid (``ENTRY[54]`` to
+``ENTRY[63]`` at f+15 and ``ENTRY[60]`` to ``ENTRY[63]`` at f+16 at 64
+entries). For ``ERROR`` the edge is given exactly below.
 
 Clearing the error flags
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -907,7 +907,7 @@ Logic
 A write to ``ERROR`` uses the read handshake. On the APB side,
 ``rat_apb_slave`` decodes the word address 0x3FD from ``apb_paddr[11:2]``. A
 write there starts the request like a read, and every other write still
-completes at once with an error. Three new ``pclk`` flip-flops,
+completes after one wait state with an error. Three new ``pclk`` flip-flops,
 ``request_write`` and ``request_clear[1:0]``, are loaded from ``apb_pwrite``
 and ``apb_pwdata[1:0]`` through the existing clock gate of the request word,
 so they are held stable while the request is raised, exactly like the word.
